@@ -377,8 +377,10 @@ module rre_engine #(
   // Room for a completion from the stage 2 update now and from this header
   assign completion_room = ({1'b0, completion_count} + {3'd0, completion_staged}) <= 4'd2;
 
-  // Give the read slot up to a waiting open whose context has no entry
-  assign open_stall = open_held && !open_blocked;
+  // Give the read slot up to a waiting open whose context has no entry.
+  // Headers of the open's own context also wait, or a stream of them could
+  // keep the entry alive and hold the open back for ever.
+  assign open_stall = open_held && (!open_blocked || (head_context == open_held_context));
 
   assign issue = !sweeping && !write_slot && queue_valid && entry_available && completion_room && !open_stall;
 
