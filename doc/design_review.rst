@@ -184,10 +184,13 @@ A second look at the revised plan worked six more cases through it. Each was fix
      - The PAST_END exception drops the fragment's whole payload, the part inside the buffer too.
      - ``+test=exceptions``
    * - Opens replayed by a reset
-     - A commit caught by a register reset is taken again if the request is still high when the reset ends, and
-       opens queued before a core reset could land on contexts the sweep has closed.
-     - The register reset clears the staging register, so a repeated commit is dropped with commit_mismatch. A core
-       reset empties the open FIFO and holds it empty until core_ready.
+     - Three opens have crossed the open FIFO, so both Gray pointers stand at 3. A core reset alone returns the
+       read pointer to 0 while the write pointer stays at 3, and after the sweep the core would run the three old
+       opens again. A register reset alone returns the write pointer to 0 under a read pointer of 3, and the
+       running core would reopen live contexts and erase their coverage.
+     - The register reset leaves the FIFO's write pointer and entries alone. Only the core reset clears the FIFO:
+       the core side clears its read pointer, the register side holds its write pointer at 0 while it sees the
+       core not ready, and the engines take no open until the sweep has ended.
      - ``+test=register_reset``, ``+test=core_reset``
    * - Reopen racing an old fragment
      - An open written while an old fragment of the context sits between its read and stage 2 would be overwritten
