@@ -302,7 +302,8 @@ Floorplan
 On the row and site grid the core is 249.696 by 207.360 um, inset 2.16 um on each side in a die of 254.016 by
 211.680 um, which is 1.2 to 1. The outline is fixed at RTL freeze.
 
-*Synthesized cell area and the resulting utilization: to be filled in from the synthesis at RTL freeze.*
+The first synthesis (run record synth-1) gave 13,453 um\ :sup:`2` of cells, so cells and macros fill 62.6% of
+this core at the first placement.
 
 **Macros.** The engine banks fill the north and south bands, each bank three 256x128 macros (84 um tall) side by
 side: engine 0 north-west, 1 north-east, 2 south-west, 3 south-east. Each metadata macro faces its engine's logic
@@ -485,8 +486,9 @@ The requirements plan about 80,000 cells, with the engines about two thirds of t
 13,000 cells. Trial synthesis counts the cells and ``NUM_ENGINES`` is set within 2 to 6 to come nearest 80,000.
 The macro count is three per engine plus nine.
 
-*Synthesized cell count, SLVT share and the chosen ``NUM_ENGINES``: to be filled in from the synthesis at RTL
-freeze.*
+The first synthesis (run record synth-1) gave 80,049 cells at four engines, with 9.9% of them SLVT. One engine
+alone is about 13,150 cells, so three engines would give about 66,900 and five about 93,200. ``NUM_ENGINES``
+therefore stays at 4, with 21 macros.
 
 Verification plan
 -----------------

@@ -3,10 +3,13 @@ include = "signoff/rre.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/rre"
+
 [files]
-synth = "build/rre/synth.v"
-def = "build/rre/final.def"
-gds = "build/rre/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
