@@ -8,17 +8,19 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set core_width [expr {$core_right - $core_left}]
 
 # Positions snap to sites in x and to M4 tracks in y, so that every macro pin lies on a track. Slices of the
-# delay line stack at 28.032 um for the same reason.
+# delay line stack at 28.080 um for the same reason.
 proc snap {value step} {
   return [expr {$step * floor($value / $step + 1e-6)}]
 }
 
-# Widths are rounded up to whole sites, so that macros placed side by side stay on the site grid.
-set ram_width 16.74
+# Widths are rounded up to whole sites, so that macros placed side by side stay on the site grid. Each
+# macro's M4 obstruction covers its whole outline, so neighbours stand a site apart in x and two tracks
+# apart in y, which keeps the obstructions beyond the M4 spacing and end-to-end rules.
+set ram_width 16.794
 set ram_height 84.0
 set file_width 8.37
 set file_height 28.0
-set file_pitch 28.032
+set file_pitch 28.080
 
 # A channel of 18 um leaves rows of 14 um inside the 2 um keep-outs, the least that gets taps, and room
 # for the hold buffers that every macro input needs.

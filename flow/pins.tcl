@@ -5,12 +5,13 @@ set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
 # Clock roots
-# Both clocks enter on M7 at the north centre, where the trunks start.
+# Both clocks enter on M7 at the north centre, where the trunks start. The pins take the least width of
+# M7's width table, since 0.064 um is not one of its widths.
 set centre [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M7 -location [list $centre $die_height] -pin_size {0.064 0.512} \
+place_pin -pin_name clk -layer M7 -location [list $centre $die_height] -pin_size {0.032 0.512} \
   -force_to_die_boundary
 place_pin -pin_name reg_clk -layer M7 -location [list [expr {$centre + 8.0}] $die_height] \
-  -pin_size {0.064 0.512} -force_to_die_boundary
+  -pin_size {0.032 0.512} -force_to_die_boundary
 
 # Edges
 set west [get_ports {in_valid in_data[*] in_byte_valid[*] in_header[*] in_credit}]

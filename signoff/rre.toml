@@ -1,5 +1,5 @@
 # Kolkata-RRE sign-off configuration
-include = "signoff/rre.limits.toml"
+include = ["signoff/rre.limits.toml", "signoff/rre.power.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Clock tree figures of a rre layout, and the long-life clock slew limit at the slow corner."""
+
+import argparse
+import re
+import tomllib
+from pathlib import Path
+
+from common import CannotRun, default_platform, need_file, run_check, run_tool, verdict
+
+CHECKS_DIR = Path(__file__).resolve().parent
+CORNER_TAGS = {"slow": "SS", "fast": "FF"}
+
+
+def clock_slew_limit(path):
+    with open(need_file(path, "limits file"), "rb") as handle:
+        limits = tomllib.load(handle)
+    try:
+        return float(limits["limits"]["clock_slew_ps"])
+    except KeyError:
+        raise CannotRun(f"{path} has no clock_slew_ps")
+
+
+def has_routed_wire(def_path):
+    """Whether the DEF's regular nets carry routing."""
+    in_nets = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                return False
+            elif in_nets and ("+ ROUTED" in line or "NEW M" in line):
+                return True
+    return False
+
+
+def read_figures(path):
+    figures = {"latency": []}
+    for line in need_file(path, "figures").read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "latency":
+            clock, kind, count = words[1], words[2], int(words[3])
+            early_min, early_max, late_min, late_max = (float(value) for value in words[4:8])
+            figures["latency"].append((clock, kind, count, early_min, early_max, late_min, late_max))
+        else:
+            figures[words[0]] = words[1:]
+    return figures
+
+
+def read_skews(path):
+    """Worst setup and hold skew by clock from OpenSTA's report."""
+    skews = {}
+    clock = None
+    for line in need_file(path, "skew report").read_text().splitlines():
+        match = re.match(r"^Clock (\S+)", line)
+        if match:
+            clock = match.group(1)
+            continue
+        match = re.match(r"^\s*(-?[\d.]+) (setup|hold) skew", line)
+        if match and clock:
+            skews[(clock, match.group(2))] = float(match.group(1))
+    return skews
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", default="build/rre/final.def")
+    parser.add_argument("--sdc", default="constraints/rre_func.sdc")
+    parser.add_argument("--longlife-dir", default="build/rre/longlife")
+    parser.add_argument("--limits", default="signoff/rre.limits.toml")
+    parser.add_argument("--parasitics", choices=("auto", "placement", "extract", "spef"), default="auto")
+    parser.add_argument("--spef", action="append", nargs=2, metavar=("ROLE", "FILE"), default=[],
+                        help="parasitics of one corner role, with --parasitics spef")
+    parser.add_argument("--role", action="append", choices=sorted(CORNER_TAGS), help="corner role (default: all)")
+    parser.add_argument("--platform", default=default_platform())
+    parser.add_argument("--work", default="build/rre/checks/clock_tree")
+    parser.add_argument("--threads", type=int, default=3)
+    arguments = parser.parse_args()
+
+    limit_ps = clock_slew_limit(arguments.limits)
+    def_path = need_file(arguments.def_path, "DEF").resolve()
+    need_file(arguments.sdc, "SDC")
+    parasitics = arguments.parasitics
+    if parasitics == "auto":
+        parasitics = "extract" if has_routed_wire(def_path) else "placement"
+    spef_files = {role: path for role, path in arguments.spef}
+    work = Path(arguments.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+
+    roles = arguments.role or ["slow", "fast"]
+    results = {}
+    for role in roles:
+        figures_path = work / f"figures_{role}.txt"
+        skew_path = work / f"skew_{role}.rpt"
+        for path in (figures_path, skew_path):
+            if path.exists():
+                path.unlink()
+        environment = {
+            "SIGNOFF_ROLE": role,
+            "LONGLIFE_DIR": str(Path(arguments.longlife_dir).resolve()),
+            "PLATFORM_DIR": arguments.platform,
+            "CORNER_TAG": CORNER_TAGS[role],
+            "THREADS": str(arguments.threads),
+            "DEF_FILE": str(def_path),
+            "SDC_FILE": str(Path(arguments.sdc).resolve()),
+            "PARASITICS": parasitics,
+            "SPEF_FILE": str(need_file(spef_files[role], "SPEF").resolve()) if parasitics == "spef" else "",
+            "CLOCK_SLEW_PS": str(limit_ps),
+            "OUT_FIGURES": str(figures_path),
+            "OUT_SKEW": str(skew_path),
+            "OUT_SPEF": str(work / f"extracted_{role}.spef"),
+        }
+        if parasitics == "spef" and role not in spef_files:
+            raise CannotRun(f"no SPEF given for the {role} role")
+        run_tool(["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
+                  str(CHECKS_DIR / "clock_tree.tcl")], work / f"openroad_{role}.log", environment, timeout=3600)
+        results[role] = (read_figures(figures_path), read_skews(skew_path))
+
+    # Table
+    print(f"parasitics: {parasitics}; latency in ps, early min/max and late min/max arrival at clock pins")
+    print(f"{'role':5s} {'clock':8s} {'pins':9s} {'count':>6s} {'early min':>10s} {'early max':>10s} "
+          f"{'late min':>10s} {'late max':>10s}")
+    for role, (figures, skews) in results.items():
+        if not figures["latency"]:
+            raise CannotRun(f"no register clock pin has an arrival at the {role} corner")
+        for clock, kind, count, early_min, early_max, late_min, late_max in figures["latency"]:
+            print(f"{role:5s} {clock:8s} {kind:9s} {count:6d} {early_min:10.1f} {early_max:10.1f} "
+                  f"{late_min:10.1f} {late_max:10.1f}")
+        for (clock, check), value in sorted(skews.items()):
+            print(f"{role:5s} {clock:8s} {check} skew {value:.1f} ps")
+        worst, pin = float(figures["slew_worst"][0]), figures["slew_worst"][1]
+        print(f"{role:5s} worst clock pin slew {worst:.1f} ps at {pin}, {figures['slew_over'][0]} of "
+              f"{figures['clock_pins'][0]} clock pins over {limit_ps:g} ps")
+
+    # Verdict at the slow corner, aged
+    if "slow" not in results:
+        raise CannotRun("the clock slew limit is judged at the slow corner, which was not run")
+    figures, skews = results["slow"]
+    worst = float(figures["slew_worst"][0])
+    pin = figures["slew_worst"][1]
+    if float(figures["clock_pins"][0]) == 0 or worst <= 0.0:
+        raise CannotRun("no clock pin slew was measured")
+    registers = [entry for entry in figures["latency"] if entry[1] == "register"]
+    if all(entry[6] <= 0.0 for entry in registers):
+        raise CannotRun("the clocks reach the registers with no insertion delay, so no tree was timed")
+    insertion = ", ".join(f"{clock} {late_min:.0f}-{late_max:.0f} ps" for clock, _, _, _, _, late_min, late_max
+                          in registers)
+    skew_text = ", ".join(f"{clock} {value:.0f} ps" for (clock, check), value in sorted(skews.items())
+                          if check == "setup") or "none reported"
+    figure = (f"worst clock pin slew {worst:.1f} ps at {pin} (SS aged, limit {limit_ps:g}), "
+              f"{figures['slew_over'][0]} pins over; insertion {insertion}; setup skew {skew_text}; "
+              f"utilization {float(figures['utilization'][0]):.1f}%; {parasitics} parasitics")
+    return verdict("clock_tree", worst <= limit_ps, figure)
+
+
+if __name__ == "__main__":
+    run_check("clock_tree", main)

@@ -1,0 +1,128 @@
+# Clock tree figures of a layout at one corner role: skew, insertion delay, clock pin slew, utilization
+
+set platform $::env(PLATFORM_DIR)
+set tag $::env(CORNER_TAG)
+set figures_file $::env(OUT_FIGURES)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# Views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+foreach vt {LVT RVT SLVT} {
+  foreach family {INVBUF SIMPLE AO OA} {
+    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib.gz]]
+    read_liberty [lindex $files 0]
+  }
+  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_def $::env(DEF_FILE)
+
+# Constraints as after the tree, which makes the clocks propagated
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Parasitics
+source $platform/setRC.tcl
+switch $::env(PARASITICS) {
+  spef {
+    read_spef $::env(SPEF_FILE)
+  }
+  extract {
+    # Extraction alone leaves the timer without the parasitics, so they go through a SPEF file.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(OUT_SPEF)
+    read_spef $::env(OUT_SPEF)
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
+
+set figures [open $figures_file w]
+puts $figures "parasitics $::env(PARASITICS)"
+
+# Utilization
+# Cells and macros over the core, the way the flow reports it. Fill and decap cells are left out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+puts $figures [format "utilization %.2f" [expr {100.0 * $cell_area / $core_area}]]
+
+# Clock pin slew
+# Every input pin on a clock net counts: buffers, clock gates, registers and macros.
+set slew_count 0
+set slew_worst 0.0
+set slew_pin none
+set slew_limit $::env(CLOCK_SLEW_PS)
+set slew_over 0
+foreach net [sta::find_all_clk_nets] {
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    incr slew_count
+    if {$slew > $slew_limit} {
+      incr slew_over
+    }
+    if {$slew > $slew_worst} {
+      set slew_worst $slew
+      set slew_pin [get_full_name $pin]
+    }
+  }
+}
+puts $figures [format "clock_pins %d" $slew_count]
+puts $figures [format "slew_worst %.2f %s" $slew_worst $slew_pin]
+puts $figures [format "slew_over %d" $slew_over]
+
+# Insertion delay at register and macro clock pins, late and early arrival, by clock
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach kind {register macro} {
+    set late {}
+    set early {}
+    foreach pin [get_pins -of_objects [all_registers -clock $name] -filter "is_register_clock == 1"] {
+      set macro [regexp {^fake} [get_property [get_cells -of_objects $pin] ref_name]]
+      if {($kind eq "macro") != $macro} {
+        continue
+      }
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+    if {$late eq {}} {
+      continue
+    }
+    set late [lsort -real $late]
+    set early [lsort -real $early]
+    puts $figures [format "latency %s %s %d %.2f %.2f %.2f %.2f" $name $kind [llength $late] \
+                     [lindex $early 0] [lindex $early end] [lindex $late 0] [lindex $late end]]
+  }
+}
+close $figures
+
+# Skew as OpenSTA reports it
+sta::redirect_file_begin $::env(OUT_SKEW)
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+sta::redirect_file_end

@@ -1,0 +1,31 @@
+# Libraries at the slow and fast corners, for the stages from the clock tree on
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+set_thread_count $::env(THREADS)
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# Timing views
+# Setup is repaired at the slow corner and hold at the fast one. The macros have one typical view, which
+# serves both corners under its own derates. The fast SIMPLE RVT library exists in two releases, and the one
+# of the same release as the others is taken.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach family {INVBUF SIMPLE AO OA} {
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib.gz]]
+      read_liberty -corner $corner [lindex $files 0]
+    }
+    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+}

@@ -1,0 +1,169 @@
+# Clock tree stage: tree with its trunk on M6 and M7, macros on an earlier level, repair at both corners
+
+source [file join [file dirname [info script]] corners.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+
+read_db $results/3_place.odb
+read_sdc $flow_dir/../constraints/rre_layout.sdc
+source $flow_dir/rc.tcl
+
+# Layers
+# Clock nets that reach no register or macro clock pin, which is the trunk from the root to the last buffer
+# level, route on M6 and M7 alone. Leaf nets take the signal layers. Leaf wires are estimated on M5, where
+# most of them end up, in place of the platform's single clock value.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -clock -layer M5
+
+# Macro clocks off the tree
+# The macros leave the tree while it is built and are hung on an earlier level after it.
+set block [ord::get_db_block]
+set macro_pins [list]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend macro_pins [list $inst [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Clock: [llength $macro_pins] macro clock pins taken off the tree"
+
+# Tree
+# Strong LVT buffers and a sink slew aim under the 50 ps clock limit of the long-life set-up. The limit on
+# skew keeps the port registers within their window around the mean arrival.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
+  -max_slew 40 -max_sink_slew 45 -max_skew 25
+report_cts -out_file $reports/cts_tree.rpt
+
+# Timing with the tree
+# The port budgets now count from the mean arrival of the tree.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $flow_dir/../constraints/rre_layout.sdc
+
+# Macro clocks on an earlier level
+# Every macro input needs 50 ps of hold at FF against a clock-to-Q of about 35 ps, so each macro gets its
+# own buffer on the tree net that brings its clock about 40 ps at FF ahead of the registers. That also gives
+# the read paths a head start.
+set macro_lead 40.0
+set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set sinks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"]
+set total 0.0
+set count 0
+foreach pin $sinks {
+  set arrival [get_property $pin arrival_min_rise]
+  if {$arrival ne "" && $arrival ne "INF"} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+set register_arrival [expr {$total / $count}]
+
+set taps [list]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [get_pins [[$iterm getInst] getName]/Y]
+      lassign [$iterm getAvgXY] found x y
+      lappend taps [list $net [get_property $driver arrival_min_rise] $x $y]
+    }
+  }
+}
+puts [format "Clock: registers at %.1f ps at FF, %d tree nets to tap" $register_arrival [llength $taps]]
+
+set macros [dict create]
+foreach entry $macro_pins {
+  lassign $entry inst pin
+  dict lappend macros [$inst getName] $pin
+}
+
+# Tap whose arrival, with the delay from tap to macro, leads the registers by the margin, nearest first.
+# Taps over 40 um away are passed by, because the wire to the buffer would slow the tap's other loads.
+proc choose_tap {taps register_arrival lead delay pin_x pin_y} {
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set error [expr {abs($register_arrival - $arrival - $delay - $lead)}]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    if {$distance > 40.0} {
+      continue
+    }
+    set cost [expr {8.0 * $error + $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  return $best
+}
+
+# A first choice takes 12 ps from tap to macro, and three more rounds the delay then timed.
+dict for {name pins} $macros {
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+  set tap [choose_tap $taps $register_arrival $macro_lead 12.0 $pin_x $pin_y]
+  set buffer [odb::dbInst_create $block $macro_buffer "${name}_clock_buffer"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $tap 0]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  dict set chosen $name [list $buffer [lindex $tap 1] $pin_x $pin_y]
+}
+detailed_placement
+estimate_parasitics -placement
+
+for {set round 0} {$round < 3} {incr round} {
+  dict for {name pins} $macros {
+    lassign [dict get $chosen $name] buffer tap_arrival pin_x pin_y
+    set arrival [get_property [get_pins $name/[lindex $pins 0]] arrival_min_rise]
+    set tap [choose_tap $taps $register_arrival $macro_lead [expr {$arrival - $tap_arrival}] $pin_x $pin_y]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $tap 0]
+    dict set chosen $name [list $buffer [lindex $tap 1] $pin_x $pin_y]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set macro_report [open $reports/cts_macro_clocks.rpt w]
+puts $macro_report [format "registers %.1f ps at FF" $register_arrival]
+dict for {name pins} $macros {
+  foreach pin $pins {
+    set arrival [get_property [get_pins $name/$pin] arrival_min_rise]
+    puts $macro_report [format "%-48s %-5s %6.1f ps, %5.1f ps ahead, slew %4.1f ps at SS" \
+                          [string map {\\ {}} $name] $pin $arrival [expr {$register_arrival - $arrival}] \
+                          [get_property [get_pins $name/$pin] slew_max]]
+  }
+}
+close $macro_report
+
+# Repair
+# Setup is repaired on the slow corner and hold on the fast one. The hold margin covers the gap between
+# these estimates and extracted wires at sign-off, which times one corner at a time.
+source $flow_dir/stage_report.tcl
+repair_design
+detailed_placement
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_stage cts
+write_db $results/4_cts.odb
+write_def $results/4_cts.def

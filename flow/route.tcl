@@ -1,0 +1,53 @@
+# Routing stage: global route, repair on its wires, detailed route
+
+source [file join [file dirname [info script]] corners.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/../constraints/rre_layout.sdc
+source $flow_dir/rc.tcl
+source $flow_dir/stage_report.tcl
+
+# Layers
+# The trunk keeps to M6 and M7, as in the tree stage. M1 holds only pins and rails.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+
+# Global route
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Repair on global routes
+estimate_parasitics -global_routing
+report_stage groute
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+# Antennas
+# The kit has no antenna rules and no diode cell, so the check is kept to show that none appears.
+puts "Route: [check_antennas -report_file $reports/route_antenna.rpt] antenna violations on global routes"
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set drc [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+}
+puts "Route: $violations violations left by the router"
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $results/5_route.odb
+write_def $results/5_route.def
+
+# Reports on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_stage route
