@@ -1,36 +1,42 @@
 # Kolkata-RRE block build
 SHELL := /bin/bash
 PYTHON ?= python3
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
+include tools/checks.mk
 
-.PHONY: all test ci bench verify early model signoff
+.PHONY: all test ci bench verify early model signoff handoff
 
-all: place
+all: gds views
 
 # Unit tests of the reference model and of the project's own checks
 test:
-	$(PYTHON) -m pytest -q tests constraints flow
+	$(PYTHON) -m pytest -q tests constraints
 
-# Bench, mutants and coverage on the RTL
+# Bench, coverage and mutants on the RTL
 bench:
 	signoff run signoff/rre.toml --only lock,design,bench --out build/signoff/bench
 
 verify:
-	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/verify
+	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/verify
 
 # Constraints and taps on the placed design
-early: place
-	signoff run signoff/rre.toml --early build/rre/3_place.def --out build/signoff/early
+early: place longlife
+	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) --early build/rre/3_place.def --out build/signoff/early
 
 # Protocol models, outside CI
 model:
 	bash model/murphi/run.sh
 
-# Continuous integration
-ci: test verify place check_floorplan early
+# Continuous integration: tests, bench and mutants, the flow through detailed
+# routing with its gate, the early sign-off and the equivalence proof
+ci: test verify place check_floorplan early route flow_gate equiv
 
-# The whole sign-off from a clean checkout
-signoff: place
+# Hand-off views for the NIC top
+handoff: gds views
+
+# The whole sign-off from a clean checkout, then the project's own checks
+signoff: gds longlife
 	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) checks

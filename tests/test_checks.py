@@ -1,0 +1,239 @@
+"""Each of the project's own checks passes a sound input and fails a small bad one."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CHECKS = ROOT / "flow" / "checks"
+CASES = ROOT / "tests" / "cases" / "checks"
+
+
+RRE_PORTS = """
+ input clk;
+ input rst_n;
+ input in_valid;
+ input [511:0] in_data;
+ input [63:0] in_byte_valid;
+ input [127:0] in_header;
+ output in_credit;
+ output hw_valid;
+ output [511:0] hw_data;
+ output [63:0] hw_addr;
+ output [63:0] hw_byte_en;
+ input hw_credit;
+ output cq_valid;
+ output [127:0] cq_data;
+ input cq_ready;
+ input reg_clk;
+ input reg_rst_n;
+ input reg_req;
+ input reg_write;
+ input [15:0] reg_addr;
+ input [31:0] reg_wdata;
+ output reg_ack;
+ output [31:0] reg_rdata;
+ input scan_mode;
+ input scan_en;
+ input [31:0] scan_in;
+ output [31:0] scan_out;
+"""
+RRE_PORT_NAMES = ("clk, rst_n, in_valid, in_data, in_byte_valid, in_header, in_credit, hw_valid, hw_data, hw_addr, "
+                  "hw_byte_en, hw_credit, cq_valid, cq_data, cq_ready, reg_clk, reg_rst_n, reg_req, reg_write, "
+                  "reg_addr, reg_wdata, reg_ack, reg_rdata, scan_mode, scan_en, scan_in, scan_out")
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(CHECKS / script), *map(str, arguments)], cwd=ROOT,
+                            capture_output=True, text=True, timeout=900)
+    return result.returncode, result.stdout + result.stderr
+
+
+def simulator(name):
+    """Simulator command from the make include, which alone names the tool."""
+    result = subprocess.run(["make", "-s", "-f", "tools/checks.mk", "simulator_commands"], cwd=ROOT,
+                            capture_output=True, text=True, check=True)
+    for line in result.stdout.splitlines():
+        key, _, command = line.partition(" ")
+        if key == name:
+            return command
+    pytest.fail(f"tools/checks.mk gives no {name} simulator")
+
+
+# Threshold mix
+def test_slvt_share_fails_on_heavy_slvt():
+    code, output = run("slvt_share.py", "--def", CASES / "slvt_heavy.def")
+    assert code == 1, output
+    assert "slvt_share: FAIL 60.0% SLVT (3 of 5 logic cells" in output
+
+
+def test_slvt_share_passes_under_limit():
+    code, output = run("slvt_share.py", "--def", CASES / "slvt_heavy.def", "--limit-pct", "60")
+    assert code == 0, output
+
+
+def test_slvt_share_cannot_run_without_def(tmp_path):
+    code, output = run("slvt_share.py", "--def", tmp_path / "missing.def")
+    assert code == 2
+    assert "cannot run" in output
+
+
+# Long-life constraints
+def test_sdc_longlife_fails_without_aging(tmp_path):
+    code, output = run("sdc_longlife.py", "--netlist", CASES / "tiny_rre.v", "--sdc", CASES / "longlife_unaged.sdc",
+                       "--role", "slow", "--work", tmp_path)
+    assert code == 1, output
+    assert "late derate 1.05 on standard cells, expected 1.1235" in output
+
+
+def test_sdc_longlife_fails_on_loose_clock_transition(tmp_path):
+    code, output = run("sdc_longlife.py", "--in-force", "slow", CASES / "in_force_loose_clock.sdc",
+                       "--work", tmp_path)
+    assert code == 1, output
+    assert "clock core_clk max transition 60.0, limit 50 ps" in output
+
+
+def test_sdc_longlife_fast_role_must_be_unaged(tmp_path):
+    code, output = run("sdc_longlife.py", "--in-force", "fast", CASES / "in_force_loose_clock.sdc",
+                       "--work", tmp_path)
+    assert code == 1, output
+    assert "fast: late derate 1.1235 on standard cells, expected 1.05" in output
+
+
+# Scan shift
+def scan_netlist(path, tied_enable=None):
+    """32 chains of two scan flops behind a buffer; chain 31 on reg_clk, as in the layout."""
+    lines = [f"module rre ({RRE_PORT_NAMES});", RRE_PORTS]
+    for chain in range(32):
+        clock = "reg_clk" if chain == 31 else "clk"
+        lines.append(f" wire c{chain}_in, c{chain}_q0, c{chain}_q1;")
+        lines.append(f" BUFx2_ASAP7_75t_R c{chain}_buffer (.A(scan_in[{chain}]), .Y(c{chain}_in));")
+        for stage in range(2):
+            source = f"c{chain}_in" if stage == 0 else f"c{chain}_q0"
+            enable = "1'b0" if (chain, stage) == tied_enable else "scan_en"
+            lines.append(f" SDFHx1_ASAP7_75t_L c{chain}_f{stage} (.CLK({clock}), .QN(c{chain}_q{stage}), "
+                         f".D(1'b0), .SE({enable}), .SI({source}));")
+        lines.append(f" assign scan_out[{chain}] = c{chain}_q1;")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_scan_shift_passes_sound_chains(tmp_path):
+    netlist = scan_netlist(tmp_path / "sound.v")
+    code, output = run("scan_shift.py", "--netlist", netlist, "--simulator", simulator("scan"),
+                       "--work", tmp_path / "work")
+    assert code == 0, output
+    assert "32 of 32 chains shift (64 scan flops" in output
+
+
+def test_scan_shift_fails_on_flop_that_does_not_shift(tmp_path):
+    netlist = scan_netlist(tmp_path / "tied.v", tied_enable=(7, 1))
+    code, output = run("scan_shift.py", "--netlist", netlist, "--simulator", simulator("scan"),
+                       "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "scan_shift: FAIL 31 of 32 chains shift" in output
+    assert "chain 7:" in output
+
+
+def test_scan_shift_fails_on_broken_chain(tmp_path):
+    netlist = scan_netlist(tmp_path / "broken.v")
+    text = netlist.read_text().replace(".SI(c4_q0)", ".SI(c5_q0)")
+    netlist.write_text(text)
+    code, output = run("scan_shift.py", "--netlist", netlist, "--simulator", simulator("scan"),
+                       "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "chain 4 starts at scan_in[5]" in output
+
+
+# Four-state simulation
+def test_xprop_fails_on_unreset_valid(tmp_path):
+    code, output = run("xprop.py", "--rtl-file", CASES / "rre_unreset_valid.sv", "--simulator", simulator("xprop"),
+                       "--work", tmp_path)
+    assert code == 1, output
+    assert "control outputs unknown once reset took hold (hw_valid)" in output
+
+
+# Clock wire layers
+def test_clock_layers_fails_on_trunk_routed_on_m3():
+    code, output = run("clock_layers.py", "--def", CASES / "clock_trunk_on_m3.def")
+    assert code == 1, output
+    assert "trunk net trunk_0: 4.8 um routed off M6/M7" in output
+    assert "0.2 um of trunk wire off M6/M7 lies within 1 um" in output
+
+
+def test_clock_layers_passes_trunk_on_m6(tmp_path):
+    text = (CASES / "clock_trunk_on_m3.def").read_text().replace("ROUTED M3 ( 10200 10100 )", "ROUTED M6 ( 10200 10100 )")
+    layout = tmp_path / "trunk_on_m6.def"
+    layout.write_text(text)
+    code, output = run("clock_layers.py", "--def", layout)
+    assert code == 0, output
+
+
+# Layouts made up for the clock tree and flow gate tests
+def small_layout(path, flops, extra_nets=""):
+    """A row of flops on one clock net behind a small buffer, placed but not routed."""
+    rows = "".join(f"ROW ROW_{row} asap7sc7p5t 0 {270 * row} {'N' if row % 2 == 0 else 'FS'} DO 1000 BY 1 "
+                   f"STEP 54 0 ;\n" for row in range(40))
+    components = ["    - u_driver BUFx2_ASAP7_75t_R + PLACED ( 540 5400 ) N ;"]
+    components += [f"    - u_flop_{index} SDFHx1_ASAP7_75t_L + PLACED ( {540 + 1080 * (index % 48)} "
+                   f"{270 * (2 * (index // 48))} ) N ;" for index in range(flops)]
+    loads = " ".join(f"( u_flop_{index} CLK )" for index in range(flops))
+    path.write_text(f"""VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rre ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 54000 10800 ) ;
+{rows}COMPONENTS {len(components)} ;
+{chr(10).join(components)}
+END COMPONENTS
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 0 5400 ) E ;
+END PINS
+NETS {2 + extra_nets.count(" - ")} ;
+    - clk ( PIN clk ) ( u_driver A ) + USE CLOCK ;
+    - clock_leaf ( u_driver Y ) {loads} + USE CLOCK ;
+{extra_nets}END NETS
+END DESIGN
+""")
+    return path
+
+
+# Clock tree figures
+def test_clock_tree_fails_on_weak_clock_driver(tmp_path):
+    layout = small_layout(tmp_path / "weak.def", flops=96)
+    code, output = run("clock_tree.py", "--def", layout, "--sdc", CASES / "tiny_clock.sdc", "--role", "slow",
+                       "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "clock_tree: FAIL worst clock pin slew" in output
+    assert "placement parasitics" in output
+
+
+# Flow gate
+def test_flow_gate_fails_without_drc_report(tmp_path):
+    code, output = run("flow_gate.py", "--def", CASES / "clock_trunk_on_m3.def", "--drc", tmp_path / "route_drc.rpt",
+                       "--figures", CASES / "route_figures_negative.rpt", "--work", tmp_path)
+    assert code == 2, output
+    assert "router DRC report" in output and "is missing" in output
+
+
+def test_flow_gate_fails_on_slack_drc_and_unrouted_net(tmp_path):
+    layout = small_layout(tmp_path / "gate.def", flops=4, extra_nets="    - open_net ( u_flop_0 QN ) ( u_flop_1 D ) ;\n")
+    pending = tmp_path / "pending"
+    pending.write_text("flow_setup_slack   the update loop misses at SS aged\n")
+    constraints = tmp_path / "stale.sdc"
+    constraints.write_text((CASES / "tiny_clock.sdc").read_text() + "set_false_path -to [get_cells u_removed_register]\n")
+    code, output = run("flow_gate.py", "--def", layout, "--sdc", constraints,
+                       "--figures", CASES / "route_figures_negative.rpt", "--drc", CASES / "route_drc_two.rpt",
+                       "--pending", pending, "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "pending flow_setup_slack: setup WNS -12.4 ps" in output
+    assert "2 router DRC violations (route_drc_two.rpt)" in output
+    assert "unrouted nets, first" in output
+    assert "constraints match nothing, first stale.sdc: [WARNING STA-0349] instance 'u_removed_register'" in output
