@@ -384,7 +384,76 @@ The engine density counts its column and its bank channel together. These are th
 insertion and repair, which add about 40% at placement. The north and south centres are left mostly free to
 take that growth and the clock tree.
 
-*Placed area per region: to be filled in from the first placement.*
+**Placed area.** The placement that the first clock tree started from (run record cts-1) holds 18,402
+um\ :sup:`2` of cells without taps, against the estimate of about 13,000 um\ :sup:`2`, because scan, repair and
+the ``scan_en`` tree add about 40%. Cells are counted by their centre in the regions above, whose edges are taken
+from the placed macros, and the routed layout of run record route-1 is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size, um
+     - Placed cells, um2
+     - Density
+     - Routed cells, um2
+     - Density
+   * - engine logic beside its bank (four)
+     - 21.87 to 22.00 x 84
+     - 1,049 to 1,102
+     - 57 to 60%
+     - 1,185 to 1,295
+     - 64 to 70%
+   * - bank channel (four)
+     - 18.07 x 84
+     - 763 to 786
+     - 50 to 52%
+     - 817 to 866
+     - 54 to 57%
+   * - middle row, west
+     - 90.18 x 39.36
+     - 2,112
+     - 60%
+     - 2,545
+     - 72%
+   * - middle row, east
+     - 90.31 x 39.36
+     - 2,144
+     - 60%
+     - 2,461
+     - 69%
+   * - delay line block with its two channels
+     - 61.10 x 84.16
+     - 1,500
+     - 29%
+     - 1,785
+     - 35%
+   * - gaps beside the delay line (two)
+     - 4.01 to 4.11 x 84.16
+     - 51 to 58
+     - 15 to 17%
+     - 59 to 65
+     - 18 to 19%
+   * - north centre, above the delay line
+     - 69.21 x 61.66
+     - 2,563
+     - 60%
+     - 3,010
+     - 71%
+   * - south centre, below the delay line
+     - 69.21 x 61.54
+     - 2,600
+     - 61%
+     - 3,080
+     - 72%
+
+The regions take their share of the area, but not their planned units. Registers keep their unit's name, so we
+counted them. The former has 3,979 of its 6,634 flops in the south centre, which was planned as spare, and most
+of the rest in the logic columns of engines 1 and 3 and in the middle row on the east. The completion queue
+(2,113 of its 2,170 flops) and the register port sit in the north centre. Each engine fills its own bank channel
+and part of its column, and spreads into the middle row, the delay-line channels and the centres. For example,
+engine 0 has 1,268 of its 3,330 flops in the north centre, and engine 1 has 817 in the delay-line channels. This
+spread is why the cuts between the middle row and the bands carry far more wires than planned (below).
 
 **Pins.** The west edge carries 706 signal pins (``in_*``) on M4 and M6, which offer 4,320 and 3,240 tracks over
 207.36 um, so pins use 9% of them. The east edge carries 772 (``hw_*``, ``cq_*``), 10%. The north edge carries
@@ -459,7 +528,85 @@ The supply figures are after the grid's share. The busiest cuts are the three ac
 half of M6, which leaves the clock trunk's east-west legs room on M6 in the centres above and below the block.
 The first global route is judged against this table.
 
-*Global-route use at these cuts: to be filled in from the first routed run.*
+**Use at the cuts.** The global route reports its use per layer over the whole die and the gcell edges that
+overflow, but not the use at a cut. We therefore counted the routed wires that cross each cut line in the
+detailed routes of run record route-1, per layer. The lines run north to south through the middle of each
+delay-line column and through the die centre above and below the delay line, east to west along the edge of each
+bank band in each half, and east to west across the middle of the delay line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Layer
+     - Wires
+     - Supply
+     - Use
+     - Planned
+   * - across the delay line's west column
+     - M6
+     - 880
+     - 1,100
+     - 80%
+     - 53%
+   * - across its middle column
+     - M6
+     - 719
+     - 1,100
+     - 65%
+     - 54%
+   * - across its east column
+     - M6
+     - 861
+     - 1,100
+     - 78%
+     - 53%
+   * - east-west through the north and south centres
+     - M4
+     - 670
+     - 2,567
+     - 26%
+     - 16%
+   * -
+     - M6
+     - 183
+     - 1,617
+     - 11%
+     -
+   * - middle row to a bank band, per half
+     - M5
+     - 528 to 729
+     - 1,890
+     - 28 to 39%
+     - 11%
+   * -
+     - M7
+     - 197 to 238
+     - 1,415
+     - 14 to 17%
+     -
+   * - north centre down past the delay line
+     - M5
+     - 314
+     - 1,230
+     - 26%
+     - 10%
+   * -
+     - M7
+     - 132
+     - 920
+     - 14%
+     -
+
+The three cuts across the delay line are still the busiest, at 65% to 80% of M6 rather than about half, and the
+global route's overflow is there. Of the 145 gcell edges still over the 15%-reduced capacity after repair, 125 lie
+in the delay line block, all of them horizontal, and the tightest gcell, at 111% of what detailed routing can
+fill, is over the west column. Detailed routing still closed without a violation. The cuts between the middle row
+and the bands carry 1,100 to 1,500 wires per half against about 210 planned signals, and the cut across the delay
+line carries about 700 against 120, because the engines' registers spread over the middle row and the centres.
+M2 and M3, which the plan left to local wiring, carry part of these. The counts include clock wires and local
+wires that happen to cross a line. Not measured are the global route's demand at each cut, which the router does
+not report, and the real blockage of the grid at each cut, so the supply column is still the estimate above.
 
 Power and IR drop
 -----------------
@@ -477,7 +624,7 @@ grows with the square of its length. The rails are therefore tied to M5 straps e
 share to about (5.4 / 50)\ :sup:`2` x 2.3%, or 0.03%, and the M5 straps reach the M8 and M9 mesh at the same
 pitch. M5 straps also run over the macros to their M4 supply pins.
 
-*Static IR drop per rail: to be filled in from the first sign-off run.*
+The static IR drop per rail is measured by the sign-off run and recorded in the README's table of targets.
 
 Size
 ----
