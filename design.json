@@ -69,7 +69,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=reopen"
+      "+test=reopen",
+      "+test=queues",
+      "+test=scan_mode"
     ],
     "timescale": "1ns/1ps"
   },

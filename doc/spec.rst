@@ -654,9 +654,9 @@ Bench run                    Covers
                              need no extra beat, fragments split by a west credit stall, random east credits
 ``+test=rates``              latency at both slot phases on the farthest engine, engines/2 headers a cycle, one
                              engine and one context at one fragment every two cycles with mixed partial timing
-``+test=exceptions``         every exception and refusal, a nine-fragment message in order, the ninth interval and
-                             the nine holes, a duplicate while COVERED, past-end payload not written, bad engine
-                             numbers, register errors
+``+test=exceptions``         every exception and refusal on each engine in turn, a nine-fragment message in order,
+                             the ninth interval and the nine holes, a duplicate while COVERED, past-end payload not
+                             written, bad engine numbers, register errors
 ``+test=backpressure``       east credits withheld for 1,000 cycles, ``cq_ready`` low for 1,000 cycles, a
                              retransmission after completion while ``cq_ready`` is low, all traffic to one engine,
                              the write-back pattern A B C D E A B C D
@@ -666,7 +666,14 @@ Bench run                    Covers
 ``+test=register_reset``     a register reset in mid-handshake, a commit acknowledged before the reset executed
                              once, and an access in the first cycle after it
 ``+test=reopen``             a duplicate after a reopen, an old fragment racing the reopen, a long overlapping
-                             fragment then an immediate reopen, an open waiting for a long fragment's partial
+                             fragment then an immediate reopen, and on each engine an open waiting for a long
+                             fragment's partial with further opens to that engine queued behind it
+``+test=queues``             on each engine, completions held in its buffer while the completion queue serves the
+                             others, its results filling the former's FIFO at every store position while east
+                             credits are withheld, and folds that complete a message in every write-back entry
+``+test=scan_mode``          ``scan_mode`` high and ``scan_en`` low, in which the reset pins drive the resets
+                             directly, with traffic after the reset and a register reset and a core reset in
+                             mid-traffic
 ===========================  =========================================================================================
 
 Outside the bench, the sign-off command runs the testbench on the RTL and the netlists, coverage and mutants,

@@ -69,6 +69,7 @@ class Scenario:
         self.hw_boundary = 0
         self.cq_boundary = 0
         self.base_high = self.rng.getrandbits(32)
+        self.scan_mode = False
 
     # Register side
     def open(self, engine, context, length, descriptor=None, base=None, generation=None,
@@ -242,7 +243,7 @@ class Scenario:
     def write_files(self, directory):
         hw = self.model.host_beats
         cq = self.model.completions
-        info = (field(OP_INFO, 255, 248) | field(self.engines, 247, 240)
+        info = (field(OP_INFO, 255, 248) | field(self.engines, 247, 240) | field(int(self.scan_mode), 239, 232)
                 | field(len(hw), 95, 64) | field(len(cq), 63, 32) | field(len(self.ops) + 2, 31, 0))
         ops = [info] + self.ops + [field(OP_END, 255, 248)]
         prefix = os.path.join(directory, f"{self.name}_e{self.engines}")
@@ -538,94 +539,96 @@ def build_rates(engines, seed):
 
 
 def build_exceptions(engines, seed):
-    """Every exception and refusal, bad engine numbers and register errors."""
+    """Every exception and refusal on every engine, bad engine numbers and register errors."""
     s = Scenario("exceptions", engines, seed)
     rng = s.rng
 
-    def key_of(number):
-        return (number % engines, 32 + number)
+    def key_of(number, shift):
+        return ((number + shift) % engines, 32 + 16 * shift + number)
 
     def frag(key, offset, length, expect, **options):
         outcome = s.fragment(key[0], key[1], offset, length, reserved=rng.getrandbits(128), **options)
         if outcome != expect:
             raise ValueError(f"exceptions: {key} {offset} {length} gave {outcome}, not {expect}")
 
+    # Every case once on each engine
     lengths = {0: 1000, 1: 1000, 2: 1000, 3: 60000, 4: 2000, 5: 2000, 6: 2000, 7: 900, 8: 300,
                9: 1000, 11: 0, 12: 400, 13: 640, 14: 500}
-    for number, length in lengths.items():
-        key = key_of(number)
-        s.open(key[0], key[1], length)
-    s.drain()
+    for shift in range(engines):
+        for number, length in lengths.items():
+            key = key_of(number, shift)
+            s.open(key[0], key[1], length)
+        s.drain()
 
-    # Overlap, then refused as failed
-    frag(key_of(0), 0, 100, "written")
-    frag(key_of(0), 50, 100, "exception")
-    frag(key_of(0), 100, 100, "refused")
+        # Overlap, then refused as failed
+        frag(key_of(0, shift), 0, 100, "written")
+        frag(key_of(0, shift), 50, 100, "exception")
+        frag(key_of(0, shift), 100, 100, "refused")
 
-    # Zero length, past the end, and an end that needs 17 bits
-    frag(key_of(1), 0, 0, "exception")
-    frag(key_of(2), 900, 200, "exception")
-    frag(key_of(3), 0, 64, "written")
-    frag(key_of(3), 65000, 1000, "exception")
+        # Zero length, past the end, and an end that needs 17 bits
+        frag(key_of(1, shift), 0, 0, "exception")
+        frag(key_of(2, shift), 900, 200, "exception")
+        frag(key_of(3, shift), 0, 64, "written")
+        frag(key_of(3, shift), 65000, 1000, "exception")
 
-    # Ninth interval, eight intervals from offset 0 first
-    for index in range(8):
-        frag(key_of(4), 200 * index, 10, "written")
-    frag(key_of(4), 1600, 10, "exception")
+        # Ninth interval, eight intervals from offset 0 first
+        for index in range(8):
+            frag(key_of(4, shift), 200 * index, 10, "written")
+        frag(key_of(4, shift), 1600, 10, "exception")
 
-    # Nine holes, eight intervals touching neither end
-    for index in range(7):
-        frag(key_of(5), 100 + 200 * index, 10, "written")
-    frag(key_of(5), 1500, 10, "exception")
+        # Nine holes, eight intervals touching neither end
+        for index in range(7):
+            frag(key_of(5, shift), 100 + 200 * index, 10, "written")
+        frag(key_of(5, shift), 1500, 10, "exception")
 
-    # Eight intervals with the last touching the end leave eight holes, then complete
-    for index in range(7):
-        frag(key_of(6), 100 + 200 * index, 10, "written")
-    frag(key_of(6), 1990, 10, "written")
-    holes = [(0, 100)] + [(110 + 200 * index, 190) for index in range(7)]
-    holes[-1] = (1310, 680)
-    rng.shuffle(holes)
-    for offset, length in holes:
-        frag(key_of(6), offset, length, "written")
+        # Eight intervals with the last touching the end leave eight holes, then complete
+        for index in range(7):
+            frag(key_of(6, shift), 100 + 200 * index, 10, "written")
+        frag(key_of(6, shift), 1990, 10, "written")
+        holes = [(0, 100)] + [(110 + 200 * index, 190) for index in range(7)]
+        holes[-1] = (1310, 680)
+        rng.shuffle(holes)
+        for offset, length in holes:
+            frag(key_of(6, shift), offset, length, "written")
 
-    # Nine fragments in order, with a good sum
-    pieces = [(100 * index, 100) for index in range(9)]
-    send_all(s, new_message(s, key_of(7), 900, pieces, good=True))
+        # Nine fragments in order, with a good sum
+        pieces = [(100 * index, 100) for index in range(9)]
+        send_all(s, new_message(s, key_of(7, shift), 900, pieces, good=True))
 
-    # A new interval that joins both neighbours, then the rest
-    pieces = [(0, 64), (128, 64), (64, 64), (192, 108)]
-    send_all(s, new_message(s, key_of(8), 300, pieces, good=True))
+        # A new interval that joins both neighbours, then the rest
+        pieces = [(0, 64), (128, 64), (64, 64), (192, 108)]
+        send_all(s, new_message(s, key_of(8, shift), 300, pieces, good=True))
 
-    # Overlap by one byte
-    frag(key_of(9), 0, 100, "written")
-    frag(key_of(9), 99, 101, "exception")
+        # Overlap by one byte
+        frag(key_of(9, shift), 0, 100, "written")
+        frag(key_of(9, shift), 99, 101, "exception")
 
-    # Refusals: never opened, opened with length 0, generation mismatch, done
-    frag(key_of(10), 0, 64, "refused")
-    frag(key_of(11), 0, 64, "refused")
-    key = key_of(12)
-    frag(key, 0, 200, "refused", generation=(s.generation[key] + 1) & 0x3F)
-    frag(key, 0, 200, "written")
-    frag(key, 200, 200, "written")
-    frag(key, 200, 130, "refused")
+        # Refusals: never opened, opened with length 0, generation mismatch, done
+        frag(key_of(10, shift), 0, 64, "refused")
+        frag(key_of(11, shift), 0, 64, "refused")
+        key = key_of(12, shift)
+        frag(key, 0, 200, "refused", generation=(s.generation[key] + 1) & 0x3F)
+        frag(key, 0, 200, "written")
+        frag(key, 200, 200, "written")
+        frag(key, 200, 130, "refused")
 
-    # Covered with partials pending: the duplicate follows the covering fragment at once
-    key = key_of(13)
-    frag(key, 0, 64, "written")
-    frag(key, 64, 576, "written")
-    frag(key, 0, 64, "refused")
+        # Covered with partials pending: the duplicate follows the covering fragment at once
+        key = key_of(13, shift)
+        frag(key, 0, 64, "written")
+        frag(key, 64, 576, "written")
+        frag(key, 0, 64, "refused")
 
-    # Bad engine numbers mixed into a message, some of several beats
-    key = key_of(14)
-    pieces = tile(500, rng, aligned=False, max_beats=2)
-    fragments = new_message(s, key, 500, safe_order(pieces, 500, rng))
-    for index, good in enumerate(fragments):
-        for engine in range(engines, 8):
-            if rng.random() < 0.6:
-                frag((engine, rng.randrange(256)), rng.randrange(1000), rng.choice([0, 1, 64, 65, 300]),
-                     "refused_engine")
-        send_all(s, [good])
-    s.drain()
+        # Bad engine numbers mixed into a message, some of several beats
+        key = key_of(14, shift)
+        pieces = tile(500, rng, aligned=False, max_beats=2)
+        fragments = new_message(s, key, 500, safe_order(pieces, 500, rng))
+        for index, good in enumerate(fragments):
+            for engine in range(engines, 8):
+                if rng.random() < 0.6:
+                    frag((engine, rng.randrange(256)), rng.randrange(1000), rng.choice([0, 1, 64, 65, 300]),
+                         "refused_engine")
+            send_all(s, [good])
+        s.drain()
 
     # Register errors, each on its own between clears of the status bits
     s.read(rm.REG_ID)
@@ -649,13 +652,13 @@ def build_exceptions(engines, seed):
     s.check_status()
     s.write(rm.REG_BASE_HI, 0x0000_0042)
     s.read(rm.REG_BASE_HI)
-    s.write(rm.RegisterPort.context_address(0, 50, 0), 0x0001_0005)
-    s.write(rm.RegisterPort.context_address(0, 51, 4), 0x0007_0100)
+    s.write(rm.RegisterPort.context_address(0, 150, 0), 0x0001_0005)
+    s.write(rm.RegisterPort.context_address(0, 151, 4), 0x0007_0100)
     s.check_status()
     s.clear_status()
     s.check_status()
     s.drain()
-    frag((0, 51), 0, 64, "refused", generation=5, wait_open=False)
+    frag((0, 151), 0, 64, "refused", generation=5, wait_open=False)
     s.drain()
     s.check_counters()
     return s
@@ -864,18 +867,17 @@ def build_register_reset(engines, seed):
 
 
 def build_reopen(engines, seed):
-    """Reopens against late, duplicate and long fragments of the previous message."""
+    """Reopens against late, duplicate and long fragments of the previous message, and opens
+    queued behind a held open on every engine."""
     s = Scenario("reopen", engines, seed)
     rng = s.rng
     duplicate = (0, 60)
     racing = [(index % engines, 61 + index) for index in range(4)]
     long_exception = (2 % engines, 66)
-    long_accepted = (3 % engines, 67)
     retransmit = (1 % engines, 68)
     for key in [duplicate] + racing + [retransmit]:
         s.open(key[0], key[1], 640)
     s.open(long_exception[0], long_exception[1], 0xFFFF)
-    s.open(long_accepted[0], long_accepted[1], 0xFFFF)
     s.drain()
 
     # A duplicate of the old message after a reopen is refused by its generation
@@ -904,27 +906,155 @@ def build_reopen(engines, seed):
     send_all(s, new_message(s, long_exception, 640, [(0, 640)], good=True))
     s.drain()
 
-    # A long accepted fragment holds its context, so the open waits for its partial
-    send_all(s, [rm.Fragment(long_accepted[0], long_accepted[1], s.generation[long_accepted],
-                             64, 60000, rng.getrandbits(32))])
-    s.wait(100)
-    s.open(long_accepted[0], long_accepted[1], 640, assume_processed=True)
-
-    # Opens to the same engine queue up behind it until a commit has to wait for room
-    queued = [(long_accepted[0], 70 + index) for index in range(6)]
-    for key in queued:
-        s.open(key[0], key[1], 128)
-    s.read(rm.REG_STATUS, mask=0x7)
-    s.drain()
-    send_all(s, new_message(s, long_accepted, 640, [(320, 320), (0, 320)], good=True))
-    for key in queued:
-        send_all(s, new_message(s, key, 128, [(0, 128)]))
+    # On each engine, a long accepted fragment holds its context, so the open waits for its
+    # partial, and opens to the same engine queue up behind it until a commit has to wait for room
+    for engine in range(engines):
+        long_accepted = (engine, 67)
+        s.open(long_accepted[0], long_accepted[1], 0xFFFF)
+        s.drain()
+        send_all(s, [rm.Fragment(long_accepted[0], long_accepted[1], s.generation[long_accepted],
+                                 64, 60000, rng.getrandbits(32))])
+        s.wait(100)
+        s.open(long_accepted[0], long_accepted[1], 640, assume_processed=True)
+        queued = [(engine, 70 + index) for index in range(6)]
+        for key in queued:
+            s.open(key[0], key[1], 128)
+        s.read(rm.REG_STATUS, mask=0x7)
+        s.drain()
+        send_all(s, new_message(s, long_accepted, 640, [(320, 320), (0, 320)], good=True))
+        for key in queued:
+            send_all(s, new_message(s, key, 128, [(0, 128)]))
 
     # Retransmission after an exception
     send_all(s, [rm.Fragment(retransmit[0], retransmit[1], s.generation[retransmit], 0, 0, 1)],
              expect="exception")
     send_all(s, [rm.Fragment(retransmit[0], retransmit[1], s.generation[retransmit], 0, 640, 2)],
              expect="refused")
+    s.drain()
+    s.check_counters()
+    s.check_status()
+    return s
+
+
+def build_queues(engines, seed):
+    """Deep queues on every engine: completion buffers held behind other engines, the former's
+    result FIFO filled while east credits are withheld, and folds that complete in every entry."""
+    s = Scenario("queues", engines, seed)
+    rng = s.rng
+
+    # One engine's header queue drains while the others take single-fragment messages, so that
+    # completions arrive faster than the queue takes them and wait in every engine's buffer
+    for busy in range(engines):
+        others = [engine for engine in range(engines) if engine != busy] or [busy]
+        burst = [(busy, 130 + index) for index in range(16)]
+        stream = [(others[index % len(others)], 150 + index // len(others))
+                  for index in range(12 * len(others))]
+        for key in burst + stream:
+            s.open(key[0], key[1], rng.randint(1, 64))
+        s.drain()
+        for key in burst + stream:
+            length = s.model.contexts[key].length
+            send_all(s, new_message(s, key, length, [(0, length)], good=length > 1 and rng.random() < 0.5))
+        s.drain()
+
+    # Result FIFO of each engine filled while east credits are held. A 63-beat fragment first uses
+    # up the credits that the block can hold, then 18 single-beat fragments fill the FIFO. Each fill
+    # leaves the store's write position one place further on, so that over 15 fills the store is
+    # found full at each of its positions.
+    fill = 18
+    rounds = 15
+    for engine in range(engines):
+        key = (engine, 200)
+        stuffing_key = (engine, 201)
+        s.open(key[0], key[1], 64 * fill * rounds)
+        s.open(stuffing_key[0], stuffing_key[1], 4032 * rounds)
+        s.drain()
+        fragments = new_message(s, key, 64 * fill * rounds,
+                                [(64 * index, 64) for index in range(fill * rounds)])
+        stuffing = new_message(s, stuffing_key, 4032 * rounds,
+                               [(4032 * index, 4032) for index in range(rounds)])
+        for number in range(rounds):
+            s.credit_mode(MODE_HELD)
+            send_all(s, [stuffing[number]] + fragments[fill * number:fill * (number + 1)])
+            s.wait(150)
+            s.credit_mode(MODE_ALWAYS)
+            s.drain()
+
+    # Folds that complete a message in every write-back entry, from several contexts of one engine
+    # at once and covering fragments of one to four beats
+    for engine in range(engines):
+        keys = [(engine, 220 + index) for index in range(6)]
+        for key in keys:
+            s.open(key[0], key[1], rng.randint(64, 600))
+        s.drain()
+        lists = []
+        for key in keys:
+            length = s.model.contexts[key].length
+            pieces = tile(length, rng, aligned=False, max_beats=4)
+            lists.append(new_message(s, key, length, safe_order(pieces, length, rng), good=rng.random() < 0.5))
+        send_all(s, interleave(lists, rng))
+        s.drain()
+
+    s.check_counters()
+    s.check_status()
+    return s
+
+
+def build_scan_mode(engines, seed):
+    """Scan mode with scan_en low, where the reset pins drive the resets directly: the block leaves
+    reset, carries traffic, and takes a register reset and a core reset in mid-traffic."""
+    s = Scenario("scan_mode", engines, seed)
+    s.scan_mode = True
+    rng = s.rng
+
+    keys = [(engine, 90 + index) for index in range(2) for engine in range(engines)]
+    for key in keys:
+        s.open(key[0], key[1], rng.randint(200, 3000))
+    s.drain()
+    lists = []
+    for key in keys:
+        length = s.model.contexts[key].length
+        pieces = tile(length, rng, aligned=False, max_beats=4)
+        lists.append(new_message(s, key, length, safe_order(pieces, length, rng), good=rng.random() < 0.5))
+    send_all(s, interleave(lists, rng))
+
+    # Register reset caught in a read while the traffic runs
+    s.wait(100)
+    s.register_reset(0, rm.REG_COMPLETIONS)
+    s.read(rm.REG_ID)
+    s.check_status()
+    s.drain()
+    s.check_counters()
+
+    # Core reset in mid-traffic, then traffic again
+    keys = [(engine, 95) for engine in range(engines)]
+    for key in keys:
+        s.open(key[0], key[1], rng.randint(3000, 6000))
+    s.drain()
+    lists = []
+    for key in keys:
+        length = s.model.contexts[key].length
+        lists.append(new_message(s, key, length, safe_order(tile(length, rng, max_beats=8), length, rng)))
+    send_all(s, interleave(lists, rng))
+    s.wait(300)
+    s.credit_mode(MODE_ALWAYS, pool=1)
+    s.wait(40)
+    s.core_reset(16)
+    s.poll_ready()
+    s.check_status()
+
+    # One east credit until the first message is through, so that a lost first credit stops the run
+    for key in keys:
+        s.open(key[0], key[1], rng.randint(200, 1500))
+    lists = []
+    for key in keys:
+        length = s.model.contexts[key].length
+        pieces = tile(length, rng, aligned=False, max_beats=3)
+        lists.append(new_message(s, key, length, safe_order(pieces, length, rng), good=True))
+    send_all(s, lists[0])
+    s.drain()
+    s.credit_mode(MODE_ALWAYS)
+    send_all(s, interleave(lists[1:], rng))
     s.drain()
     s.check_counters()
     s.check_status()
@@ -940,6 +1070,8 @@ BUILDERS = {
     "core_reset": build_core_reset,
     "register_reset": build_register_reset,
     "reopen": build_reopen,
+    "queues": build_queues,
+    "scan_mode": build_scan_mode,
 }
 
 

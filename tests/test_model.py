@@ -6,8 +6,10 @@ import sys
 import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rre_model as rm  # noqa: E402
+import gen_cases  # noqa: E402
 
 BASE = 0x0000_0012_3456_7000
 
@@ -223,3 +225,31 @@ def test_commit_while_core_not_ready_is_dropped():
     assert (0, 1) not in model.contexts
     assert port.read(rm.REG_COMPLETIONS) == 0
     assert port.read(rm.REG_STATUS) == rm.STATUS_ACCESS_ERROR
+
+
+# Generated runs
+@pytest.mark.parametrize("engines", [2, 4, 6])
+def test_every_exception_on_every_engine(engines):
+    scenario = gen_cases.build_exceptions(engines, 1)
+    wanted = {rm.STATUS_OVERLAP, rm.STATUS_TOO_MANY_INTERVALS, rm.STATUS_PAST_END, rm.STATUS_ZERO_LENGTH}
+    for engine in range(engines):
+        seen = {completion.status for completion in scenario.model.completions if completion.engine == engine}
+        assert wanted <= seen
+
+
+@pytest.mark.parametrize("engines", [2, 4, 6])
+def test_queue_run_completes_on_every_engine(engines):
+    scenario = gen_cases.build_queues(engines, 1)
+    for engine in range(engines):
+        done = [completion for completion in scenario.model.completions
+                if completion.engine == engine and completion.status == rm.STATUS_OK]
+        assert len(done) >= 16 + 12 + 6
+
+
+def test_scan_mode_run_sets_its_flag(tmp_path):
+    gen_cases.build_scan_mode(4, 1).write_files(str(tmp_path))
+    gen_cases.build_workload(4, 1, beats=200).write_files(str(tmp_path))
+    for name, flag in (("scan_mode", 1), ("workload", 0)):
+        with open(tmp_path / f"{name}_e4_ops.hex") as stream:
+            info = int(stream.read().splitlines()[1], 16)
+        assert (info >> 232) & 0xFF == flag
