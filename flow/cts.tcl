@@ -46,9 +46,9 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/rre_layout.sdc
 
 # Macro clocks on an earlier level
-# Every macro input needs 50 ps of hold at FF against a clock-to-Q of about 35 ps, so each macro gets its
-# own buffer on the tree net that brings its clock about 40 ps at FF ahead of the registers. That also gives
-# the read paths a head start.
+# Every macro input needs 50 ps of hold at FF against a clock-to-Q of about 35 ps, so each macro clock pin
+# gets a buffer on the tree net that brings its clock about 40 ps at FF ahead of the registers. That also
+# gives the read paths a head start.
 set macro_lead 40.0
 set macro_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set sinks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"]
@@ -71,18 +71,18 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set driver [get_pins [[$iterm getInst] getName]/Y]
+
+      # Every macro is on core_clk, so the reg_clk tree offers no tap.
+      set domains [lmap clock [get_property $driver clocks] {get_name $clock}]
+      if {"core_clk" ni $domains} {
+        continue
+      }
       lassign [$iterm getAvgXY] found x y
       lappend taps [list $net [get_property $driver arrival_min_rise] $x $y]
     }
   }
 }
 puts [format "Clock: registers at %.1f ps at FF, %d tree nets to tap" $register_arrival [llength $taps]]
-
-set macros [dict create]
-foreach entry $macro_pins {
-  lassign $entry inst pin
-  dict lappend macros [$inst getName] $pin
-}
 
 # Tap whose arrival, with the delay from tap to macro, leads the registers by the margin, nearest first.
 # Taps over 40 um away are passed by, because the wire to the buffer would slow the tap's other loads.
@@ -106,34 +106,35 @@ proc choose_tap {taps register_arrival lead delay pin_x pin_y} {
 }
 
 # A first choice takes 12 ps from tap to macro, and three more rounds the delay then timed.
-dict for {name pins} $macros {
-  set inst [$block findInst $name]
-  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+# Each clock pin gets its own buffer, because one BUFx24 on both clock pins of a register file came out
+# over the clock slew limit.
+foreach entry $macro_pins {
+  lassign $entry inst pin
+  set name [$inst getName]
+  lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
   set tap [choose_tap $taps $register_arrival $macro_lead 12.0 $pin_x $pin_y]
-  set buffer [odb::dbInst_create $block $macro_buffer "${name}_clock_buffer"]
+  set buffer [odb::dbInst_create $block $macro_buffer "${name}_${pin}_buffer"]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $tap 0]
-  set net [odb::dbNet_create $block "${name}_clock"]
+  set net [odb::dbNet_create $block "${name}_${pin}"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $net
-  }
-  dict set chosen $name [list $buffer [lindex $tap 1] $pin_x $pin_y]
+  [$inst findITerm $pin] connect $net
+  dict set chosen $name/$pin [list $buffer [lindex $tap 1] $pin_x $pin_y]
 }
 detailed_placement
 estimate_parasitics -placement
 
 for {set round 0} {$round < 3} {incr round} {
-  dict for {name pins} $macros {
-    lassign [dict get $chosen $name] buffer tap_arrival pin_x pin_y
-    set arrival [get_property [get_pins $name/[lindex $pins 0]] arrival_min_rise]
+  dict for {pin choice} $chosen {
+    lassign $choice buffer tap_arrival pin_x pin_y
+    set arrival [get_property [get_pins $pin] arrival_min_rise]
     set tap [choose_tap $taps $register_arrival $macro_lead [expr {$arrival - $tap_arrival}] $pin_x $pin_y]
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [lindex $tap 0]
-    dict set chosen $name [list $buffer [lindex $tap 1] $pin_x $pin_y]
+    dict set chosen $pin [list $buffer [lindex $tap 1] $pin_x $pin_y]
   }
   detailed_placement
   estimate_parasitics -placement
@@ -141,15 +142,35 @@ for {set round 0} {$round < 3} {incr round} {
 
 set macro_report [open $reports/cts_macro_clocks.rpt w]
 puts $macro_report [format "registers %.1f ps at FF" $register_arrival]
-dict for {name pins} $macros {
-  foreach pin $pins {
-    set arrival [get_property [get_pins $name/$pin] arrival_min_rise]
-    puts $macro_report [format "%-48s %-5s %6.1f ps, %5.1f ps ahead, slew %4.1f ps at SS" \
-                          [string map {\\ {}} $name] $pin $arrival [expr {$register_arrival - $arrival}] \
-                          [get_property [get_pins $name/$pin] slew_max]]
-  }
+dict for {pin choice} $chosen {
+  set arrival [get_property [get_pins $pin] arrival_min_rise]
+  set slew [get_property [get_pins $pin] slew_max]
+  puts $macro_report [format "%-54s %6.1f ps, %5.1f ps ahead, slew %4.1f ps at SS" [string map {\\ {}} $pin] \
+                        $arrival [expr {$register_arrival - $arrival}] $slew]
 }
 close $macro_report
+
+# Clock drivers
+# Extracted clock nets came out up to 25 ps slower than these estimates where the trunk had to detour on
+# crowded M6 and M7, so every clock net is held to 40 ps here against the limit of 50, and repeaters are
+# added over 44 ps.
+source $flow_dir/clock_nets.tcl
+for {set round 0} {$round < 6} {incr round} {
+  lassign [size_clock_drivers $block 40.0 44.0] resized repeaters
+  puts "Clock: $resized clock drivers resized, $repeaters repeaters"
+  if {$resized + $repeaters == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Scan chains by clock tree
+# Neighbours on a chain that share a leaf buffer, or a buffer close above it, see almost no skew, so each
+# chain is stitched again in the order of the clock tree. That spares most of the hold buffers on the
+# shift paths.
+source $flow_dir/scan_leaves.tcl
+estimate_parasitics -placement
 
 # Repair
 # Setup is repaired on the slow corner and hold on the fast one. The hold margin covers the gap between

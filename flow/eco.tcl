@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/rre_layout.sdc
 source $flow_dir/rc.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/clock_nets.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
@@ -35,54 +36,27 @@ proc net_pins {block} {
   return $pins
 }
 
-# Clock nets over the limit
-# A clock net that had to detour can come out slower than the tree's estimate, so every clock buffer or
-# clock gate with a pin over 45 ps at SS on its output net takes the next larger size of its kind.
-set clock_sizes [dict create]
-foreach family {{BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {ICGx2 ICGx3 ICGx4 ICGx5}} {
-  foreach cell [lrange $family 0 end-1] next [lrange $family 1 end] {
-    dict set clock_sizes ${cell}_ASAP7_75t_L ${next}_ASAP7_75t_L
-  }
-}
-set slow_drivers [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $clock_sizes $master]} {
-    continue
-  }
-  set on_tree 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set on_tree 1
-    }
-  }
-  if {!$on_tree} {
-    continue
-  }
-  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-  set worst [get_property $output slew_max]
-  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $load slew_max])}]
-  }
-  if {$worst > 45.0} {
-    dict set slow_drivers [$inst getName] [dict get $clock_sizes $master]
-  }
-}
-
 # Repair
 # Only failing ends are repaired, and the router then takes up the nets whose pins were changed or moved.
-set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
-set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
-set limits [sta::max_slew_violation_count]
-puts [format "Eco: before, setup %.1f ps, hold %.1f ps, %d slew violations, %d slow clock drivers" \
-        $setup_slack $hold_slack $limits [dict size $slow_drivers]]
-if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0 || [dict size $slow_drivers] > 0} {
+# Slews keep 5% in hand for the new wires. A clock net that had to detour can come out slower than the
+# tree's estimate, so clock drivers with a pin over 45 ps at SS are sized up first, and those at their
+# largest size get repeaters over 48 ps. The design is extracted again after each round and repaired again
+# while anything fails, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set limits [sta::max_slew_violation_count]
+  puts [format "Eco: round %d, setup %.1f ps, hold %.1f ps, %d slew violations" \
+          $round $setup_slack $hold_slack $limits]
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $limits == 0} {
+    break
+  }
+
   set before [net_pins $block]
   global_route -start_incremental
-  dict for {cell size} $slow_drivers {
-    replace_cell $cell $size
-  }
-  repair_design
+  lassign [size_clock_drivers $block 45.0 48.0] resized repeaters
+  puts "Eco: $resized clock drivers resized, $repeaters repeaters"
+  repair_design -slew_margin 5
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin 2
   detailed_placement
@@ -96,18 +70,56 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0 || [dict size $slow_drive
       incr touched
     }
   }
+  hold_trunk_layers $block
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   puts "Eco: $touched nets rerouted"
-} else {
-  puts "Eco: nothing to repair"
+
+  # Detours
+  # A crowded incremental route once left a data net with 126 um of wire between pins 21 um apart, over its
+  # slew limit. Nets with far more wire than their pins need are routed again on their own, which gave that
+  # net its 22 um back.
+  set detours [list]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs [list]
+    set ys [list]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {[[$net getWire] getLength] / 1000.0 > 2.5 * $span + 40.0} {
+      lappend detours $net
+    }
+  }
+  puts "Eco: [llength $detours] nets with detours routed again"
+  if {[llength $detours] > 0} {
+    global_route -start_incremental
+    foreach net $detours {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  }
+
+  # The database and DEF are written ahead of extraction, which drops the router's patches.
+  write_db $results/6_eco.odb
+  write_def $results/6_eco.def
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/6_eco.spef
+  read_spef $results/6_eco.spef
 }
-
-write_db $results/6_eco.odb
-write_def $results/6_eco.def
-
-# Reports on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_eco.spef
-read_spef $results/6_eco.spef
 report_stage eco

@@ -8,6 +8,36 @@ read_sdc $::env(SDC_FILE)
 source $flow_dir/rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Port buffers
+# An input that reaches anything but the data pin of its port register gets a buffer at the pin, which
+# drives all of the port's loads. They are inserted one by one because buffer_ports passes by inputs under
+# case analysis, and they are kept from later repairs, which would remove them.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk reg_clk}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master] || [[$iterm getMTerm] getName] ne "D"} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [$bterm getName]
+  set pattern [string map {[ \\[ ] \\]} [$net getName]]
+  set buffer [insert_buffer -net [get_nets $pattern] -buffer_cell BUFx4f_ASAP7_75t_L \
+                -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "Ports: $port_buffers input ports buffered"
+
 # First placement
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 

@@ -11,7 +11,9 @@ source $flow_dir/stage_report.tcl
 
 # Layers
 # The trunk keeps to M6 and M7, as in the tree stage. M1 holds only pins and rails.
+source $flow_dir/clock_nets.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
+puts "Route: [hold_trunk_layers [ord::get_db_block]] trunk nets held to M6 and M7"
 set_global_routing_layer_adjustment M2-M7 0.15
 
 # Global route
