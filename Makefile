@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all test ci bench verify early model signoff handoff
+.PHONY: all test ci bench verify early model signoff handoff macro_power
 
 all: gds views
 
@@ -21,8 +21,14 @@ bench:
 verify:
 	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/verify
 
+# Macro Liberty without power groups, for the power corner
+MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+macro_power: build/rre/macro_power/fakeram_256x128.lib
+build/rre/macro_power/fakeram_256x128.lib: flow/macro_power_lib.py
+	$(PYTHON) flow/macro_power_lib.py --out build/rre/macro_power $(MACRO_LIBS)
+
 # Constraints and taps on the placed design
-early: place longlife
+early: place longlife macro_power
 	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) --early build/rre/3_place.def --out build/signoff/early
 
 # Protocol models, outside CI
@@ -37,6 +43,6 @@ ci: test verify place check_floorplan early route flow_gate equiv
 handoff: gds views
 
 # The whole sign-off from a clean checkout, then the project's own checks
-signoff: gds longlife
+signoff: gds longlife macro_power
 	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) checks

@@ -8,8 +8,12 @@ link_design rre
 source $flow_dir/rc.tcl
 
 # Outline
-# The core is sized so that cells and macros fill 62% of it, and the die is 1.2 wide to 1 tall. The die edges
-# sit on a 2.16 um grid in y (eight rows and 45 M4 tracks) and a 0.432 um grid in x (sites and M5 tracks).
+# Fixed at RTL freeze. The first synthesis gave 13,453 um2 of cells and the macros take 18,960 um2, so a core
+# of 249.696 x 207.360 um, inset 2.16 um in a 1.2 to 1 die, starts at 62.6%. The die edges sit on a 2.16 um
+# grid in y (eight rows and 45 M4 tracks) and a 0.432 um grid in x (sites and M5 tracks).
+set die_width 254.016
+set die_height 211.680
+set margin 2.16
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -23,16 +27,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.62
-set aspect 1.2
-set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {$margin * ($aspect + 1) / $aspect \
-                      + sqrt($core_target / $aspect + pow($margin * ($aspect - 1) / $aspect, 2))}]
-set die_height [expr {2.16 * round($die_height / 2.16)}]
-set die_width [expr {0.432 * round($aspect * $die_height / 0.432)}]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
-        $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, starting utilization %.1f%%" \
+        $cell_area $macro_area $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,11 +16,24 @@ add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Five rows of cuts keep the M6 and M7 pads of each stack under the 0.64 um maximum width of M6, where the
+# whole M5 by M8 crossing (0.8 um tall) would not.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grids
-# The macros' supply pins are M4 bars across their width, which the M5 straps above them reach.
+# Delay-line macros
+# A slice is 8.36 um wide, so the core straps cross its supply bars only once or twice per net, and its whole
+# current climbed a single M5 strap. Straps of their own at 2.16 um reach every bar four times per net, each
+# with a stack to every M8 strap above. These stacks lie under the M8 straps, where the core stacks already
+# break the M6 tracks every 5.4 um. The halo is zero in y because the slices stack 0.08 um apart, and a
+# neighbour's halo would cut the straps short of the end bars.
+define_pdn_grid -name delay_line -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 0.0 2.0 0.0}
+add_pdn_stripe -grid delay_line -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid delay_line -layers {M4 M5}
+add_pdn_connect -grid delay_line -layers {M5 M8} -cut_pitch 0.078 -max_rows 5
+
+# Engine banks
+# The 256x128 macros are wide enough for three core straps of each net across their M4 bars.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 

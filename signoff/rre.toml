@@ -14,10 +14,16 @@ gds = "$layout/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+# The typical view, which the power and IR analysis read, is a copy without power groups, so that the
+# macro counts with exactly the specification's power; timing keeps the kit's view at every corner.
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", typical = "$layout/macro_power/fakeram_256x128.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+# The typical view, which the power and IR analysis read, is a copy without power groups, so that the
+# macro counts with exactly the specification's power; timing keeps the kit's view at every corner.
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$layout/macro_power/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"
