@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all test ci bench verify early model signoff handoff macro_power
+.PHONY: all test ci bench verify early model signoff handoff macro_power layout_image
 
 all: gds views
 
@@ -38,6 +38,11 @@ model:
 # Continuous integration: tests, bench and mutants, the flow through detailed
 # routing with its gate, the early sign-off and the equivalence proof
 ci: test verify place check_floorplan early route flow_gate equiv
+
+# The README's layout picture, generated from the final DEF and committed
+layout_image: gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=build/rre/final.def \
+	  IMAGE_PNG=$(abspath doc/images/rre_layout.png) openroad -threads 2 -no_init -exit flow/image_routed.tcl
 
 # Hand-off views for the NIC top
 handoff: gds views

@@ -63,6 +63,27 @@ foreach pin $sinks {
 }
 set register_arrival [expr {$total / $count}]
 
+# A tap must reach the clock port through buffers and inverters alone. A net behind a clock gate would gate
+# the macro clock with the gate's enable.
+proc ungated {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {[BI][UN][FV]*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
 set taps [list]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -74,7 +95,7 @@ foreach net [$block getNets] {
 
       # Every macro is on core_clk, so the reg_clk tree offers no tap.
       set domains [lmap clock [get_property $driver clocks] {get_name $clock}]
-      if {"core_clk" ni $domains} {
+      if {"core_clk" ni $domains || ![ungated [$iterm getInst]]} {
         continue
       }
       lassign [$iterm getAvgXY] found x y

@@ -78,10 +78,11 @@ for {set round 1} {$round <= 3} {incr round} {
   # Detours
   # A crowded incremental route once left a data net with 126 um of wire between pins 21 um apart, over its
   # slew limit. Nets with far more wire than their pins need are routed again on their own, which gave that
-  # net its 22 um back.
+  # net its 22 um back. Clock nets keep their wires: their non-default rule and the macro clock taps make them
+  # long by design, and routing 39 of them again left 273 router violations over the delay line.
   set detours [list]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
     set xs [list]
@@ -101,7 +102,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {[[$net getWire] getLength] / 1000.0 > 2.5 * $span + 40.0} {
+    if {[[$net getWire] getLength] / 1000.0 > 3.0 * $span + 60.0} {
       lappend detours $net
     }
   }
