@@ -305,6 +305,11 @@ On the row and site grid the core is 249.696 by 207.360 um, inset 2.16 um on eac
 The first synthesis (run record synth-1) gave 13,453 um\ :sup:`2` of cells, so cells and macros fill 62.6% of
 this core at the first placement.
 
+**RTL freeze.** The RTL is frozen at commit 0b16a5a with this outline: a die of 254.016 by 211.680 um, which the
+floorplan stage now sets as fixed numbers. The first placements confirmed it (run records place-1 and
+route-2). From here on an RTL change needs a reason from a report, a review or a failing test, and a change
+asked for as an ECO is made on the routed database, with the frozen RTL and scripts left as they are.
+
 **Macros.** The engine banks fill the north and south bands, each bank three 256x128 macros (84 um tall) side by
 side: engine 0 north-west, 1 north-east, 2 south-west, 3 south-east. Each metadata macro faces its engine's logic
 near the die edge, and the two interval macros face each other across an 18 um channel. The delay line is a
