@@ -4,3 +4,4 @@ place-1,d8934a5,detailed placement,0,0,,,,128500,18995,ideal clocks; SS aged; ut
 cts-1,a1bdf46,clock tree,12.7,0,4.8,,,138271,20884,placement parasitics; SS aged and FF; utilization 77.0%; SLVT 9.9%; 16633 hold buffers
 route-1,a1bdf46,final,0.8,0,4.1,153,0,146611,21582,extracted; setup +7.2 ps in the ECO session; overflow in tracks after repair; utilization 78.3%; SLVT 12.4%; 18 clock pins over 50 ps
 route-2,7f541d0,final,1.7,0,5.8,329,0,131978,20478,extracted; setup +6.7 ps in the ECO session; utilization 76.4%; SLVT 14.6%; 8916 hold buffers; worst clock-network pin 47.5 ps
+signoff-3,7f541d0,sign-off,-1.3,-1.3,8.2,,0,131973,20225,whole run: fails setup (1 endpoint) and port skew (4 registers); IR 1.69%; power 72.1 mW; mutants 96.7% / 100%

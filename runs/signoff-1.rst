@@ -25,7 +25,7 @@ What failed, from the report:
 Diagnosis and fixes:
 
 - **Port buffers.** The four inputs that the flow leaves under case analysis or marks as clocks' neighbours
-  went straight into logic. The floorplan stage now puts a buffer on each of them (and on ``in_valid``,
+  went straight into logic. The placement stage now puts a buffer on each of them (and on ``in_valid``,
   ``scan_en`` and ``scan_mode``) before placement.
 - **IR drop.** The nine delay-line macros read 13 to 18 mV on VSS while the cells around them read about 9 mV,
   so the loss was in the macros' supply connection, not in the mesh. A slice is 8.36 um wide and the core's
