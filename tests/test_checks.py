@@ -166,10 +166,30 @@ def test_clock_layers_fails_on_trunk_routed_on_m3():
 
 def test_clock_layers_passes_trunk_on_m6(tmp_path):
     text = (CASES / "clock_trunk_on_m3.def").read_text().replace("ROUTED M3 ( 10200 10100 )", "ROUTED M6 ( 10200 10100 )")
+    text = text.replace("NEW M6 ( 25000 10100 )", "NEW M4 ( 25000 10100 )")
     layout = tmp_path / "trunk_on_m6.def"
     layout.write_text(text)
     code, output = run("clock_layers.py", "--def", layout)
     assert code == 0, output
+
+
+def test_clock_layers_fails_on_leaf_wire_on_m6():
+    code, output = run("clock_layers.py", "--def", CASES / "clock_leaf_on_m6.def")
+    assert code == 1, output
+    assert "leaf net leaf_east: 4.00 um on M6 and above (M2 0.70, M3 2.10, M6 4.00)" in output
+    assert "leaf net leaf_west: 0.14 um on M6 and above" in output
+    assert "0 with 0.0 um routed off M6/M7 beyond pin access; 3 leaf nets, 16 um, 2 with 4.1 um on M6" in output
+
+
+def test_clock_layers_passes_leaf_nets_below_m6(tmp_path):
+    text = (CASES / "clock_leaf_on_m6.def").read_text()
+    text = text.replace("NEW M6 ( 10300 10100 )", "NEW M4 ( 10300 10100 )")
+    text = text.replace("NEW M6 ( 31000 10100 )", "NEW M4 ( 31000 10100 )")
+    layout = tmp_path / "leaf_below_m6.def"
+    layout.write_text(text)
+    code, output = run("clock_layers.py", "--def", layout)
+    assert code == 0, output
+    assert "3 leaf nets, 16 um, 0 with 0.0 um on M6 and above" in output
 
 
 # Layouts made up for the clock tree and flow gate tests
@@ -237,3 +257,110 @@ def test_flow_gate_fails_on_slack_drc_and_unrouted_net(tmp_path):
     assert "2 router DRC violations (route_drc_two.rpt)" in output
     assert "unrouted nets, first" in output
     assert "constraints match nothing, first stale.sdc: [WARNING STA-0349] instance 'u_removed_register'" in output
+
+
+def port_layout(path, delayed_buffers):
+    """Eight flops on one leaf; in_valid into u_flop_0, u_flop_1 onto hw_valid, scan_in[0] into u_flop_2's scan input.
+
+    The clock of u_flop_0 passes through a chain of extra buffers, so it arrives later than the other flops.
+    """
+    rows = "".join(f"ROW ROW_{row} asap7sc7p5t 0 {270 * row} {'N' if row % 2 == 0 else 'FS'} DO 1000 BY 1 "
+                   f"STEP 54 0 ;\n" for row in range(40))
+    components = ["    - u_driver BUFx4_ASAP7_75t_R + PLACED ( 540 5400 ) N ;"]
+    components += [f"    - u_delay_{index} BUFx2_ASAP7_75t_R + PLACED ( {1620 + 1080 * index} 5400 ) N ;"
+                   for index in range(delayed_buffers)]
+    components += [f"    - u_flop_{index} SDFHx1_ASAP7_75t_L + PLACED ( {2700 + 1080 * index} 1080 ) N ;"
+                   for index in range(8)]
+    chain = ["clock_leaf"] + [f"clock_delay_{index}" for index in range(delayed_buffers)]
+    nets = [f"    - clk ( PIN clk ) ( u_driver A ) + USE CLOCK ;",
+            "    - clock_leaf ( u_driver Y ) " + "".join(f"( u_flop_{index} CLK ) " for index in range(1, 8))
+            + ("( u_delay_0 A ) " if delayed_buffers else "( u_flop_0 CLK ) ") + "+ USE CLOCK ;"]
+    for index in range(delayed_buffers):
+        load = f"( u_delay_{index + 1} A )" if index + 1 < delayed_buffers else "( u_flop_0 CLK )"
+        nets.append(f"    - {chain[index + 1]} ( u_delay_{index} Y ) {load} + USE CLOCK ;")
+    nets += ["    - in_valid ( PIN in_valid ) ( u_flop_0 D ) ;",
+             "    - hw_valid ( PIN hw_valid ) ( u_flop_1 QN ) ;",
+             "    - scan_in_0 ( PIN scan_in[0] ) ( u_flop_2 SI ) ;",
+             "    - scan_en ( PIN scan_en ) " + "".join(f"( u_flop_{index} SE ) " for index in range(8)) + ";",
+             "    - internal ( u_flop_0 QN ) ( u_flop_1 D ) ;"]
+    pins = [("clk", "INPUT", 0, 5400), ("in_valid", "INPUT", 0, 2160), ("hw_valid", "OUTPUT", 54000, 2160),
+            ("scan_in[0]", "INPUT", 27000, 10800), ("scan_en", "INPUT", 27540, 10800)]
+    pin_text = "".join(f"    - {name} + NET {name.replace('[0]', '_0')} + DIRECTION {direction} + USE SIGNAL\n"
+                       f"      + PORT\n        + LAYER M4 ( -12 -12 ) ( 12 12 )\n"
+                       f"        + PLACED ( {x} {y} ) N ;\n" for name, direction, x, y in pins)
+    path.write_text(f"""VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rre ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 54000 10800 ) ;
+{rows}COMPONENTS {len(components)} ;
+{chr(10).join(components)}
+END COMPONENTS
+PINS {len(pins)} ;
+{pin_text}END PINS
+NETS {len(nets)} ;
+{chr(10).join(nets)}
+END NETS
+END DESIGN
+""")
+    constraints = path.with_suffix(".sdc")
+    constraints.write_text((CASES / "tiny_clock.sdc").read_text()
+                           + "set_input_delay 320 -clock core_clk [get_ports {in_valid scan_in[0] scan_en}]\n"
+                           + "set_output_delay 360 -clock core_clk [get_ports hw_valid]\n")
+    return path, constraints
+
+
+def test_clock_tree_fails_on_late_port_register(tmp_path):
+    layout, constraints = port_layout(tmp_path / "late.def", delayed_buffers=4)
+    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
+                       "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "0 pins over" in output
+    assert "port registers SS 1 of 2 over, worst u_flop_0/CLK +" in output
+    assert "ports with a delay west 1 in 0 out, east 0 in 1 out, north 0 in 0 out, south 0 in 0 out" in output
+    assert "u_flop_2" not in output
+
+
+def test_clock_tree_passes_balanced_port_registers(tmp_path):
+    layout, constraints = port_layout(tmp_path / "balanced.def", delayed_buffers=0)
+    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
+                       "--work", tmp_path / "work")
+    assert code == 0, output
+    assert "port registers SS 0 of 2 over" in output
+
+
+def made_up_arrivals(west_arrival):
+    """98 core_clk flops at 330 and 350 ps, one more at 300 ps, port registers on three sides and one reg_clk."""
+    arrivals = {f"u_core_{index}/CLK": ("core_clk", 330.0 + 20.0 * (index % 2)) for index in range(98)}
+    arrivals["u_core_early/CLK"] = ("core_clk", 300.0)
+    arrivals["u_west_0/CLK"] = ("core_clk", west_arrival)
+    arrivals["u_east_0/CLK"] = ("core_clk", 340.0)
+    arrivals["u_register_0/CLK"] = ("reg_clk", 150.0)
+    arrivals["u_register_1/CLK"] = ("reg_clk", 350.0)
+    sides = {"u_west_0/CLK": {"west"}, "u_east_0/CLK": {"east", "west"}, "u_register_1/CLK": {"north"}}
+    return arrivals, sides
+
+
+def test_port_register_window_fails_40_ps_off_the_mean():
+    sys.path.insert(0, str(CHECKS))
+    import clock_tree
+    arrivals, sides = made_up_arrivals(west_arrival=380.0)
+    periods = {"core_clk": 714.0, "reg_clk": 5000.0}
+    means, rows, ranked, over = clock_tree.judge_port_registers(arrivals, sides, periods)
+    assert means["core_clk"] == pytest.approx(340.0)
+    assert [entry.pin for entry in over] == ["u_west_0/CLK"]
+    assert over[0].offset == pytest.approx(40.0)
+    assert ranked[0].pin == "u_register_1/CLK" and ranked[0].offset == pytest.approx(100.0)
+    west = [row for row in rows if row[:2] == ("core_clk", "west")][0]
+    assert west[2:] == (2, pytest.approx(360.0), pytest.approx(340.0), pytest.approx(380.0), pytest.approx(40.0))
+
+
+def test_port_register_window_passes_30_ps_off_the_mean():
+    sys.path.insert(0, str(CHECKS))
+    import clock_tree
+    arrivals, sides = made_up_arrivals(west_arrival=370.0)
+    periods = {"core_clk": 714.0, "reg_clk": 5000.0}
+    _means, _rows, ranked, over = clock_tree.judge_port_registers(arrivals, sides, periods)
+    assert over == []
+    assert ranked[0].pin == "u_register_1/CLK"

@@ -16,6 +16,10 @@ CLOCK_GATE_PREFIX = "ICG"
 # other layers within this distance of a cell that the net connects counts as pin access, not as routing.
 PIN_ACCESS_UM = 1.0
 
+# Leaf nets stay below M6 with no tolerance. Their pins are on M1 (cells) and M4 (macros), so no pin access
+# needs M6, and even a short hop there takes an M6 track and two via stacks from the trunk.
+LEAF_BARRED_LAYERS = LAYERS[LAYERS.index("M6"):]
+
 
 def trace_clock_nets(components, nets, ports):
     """Every net of the clock trees with its class.
@@ -115,7 +119,7 @@ def main():
     counts = defaultdict(int)
     misplaced = []
     access_total = 0.0
-    leaf_on_trunk_layers = 0.0
+    raised = []
     for name, kind in classes.items():
         counts[kind] += 1
         wires = {layer: length / units for layer, length in nets[name]["wires"].items()}
@@ -127,7 +131,9 @@ def main():
             if routing > 0:
                 misplaced.append((routing / units, name, wires))
         else:
-            leaf_on_trunk_layers += sum(length for layer, length in wires.items() if layer in TRUNK_LAYERS)
+            high = sum(length for layer, length in wires.items() if layer in LEAF_BARRED_LAYERS)
+            if high > 0:
+                raised.append((high, name, wires))
 
     print(f"{'class':6s} {'nets':>6s} " + " ".join(f"{layer:>9s}" for layer in LAYERS) + f" {'total':>10s}")
     for kind in ("trunk", "leaf"):
@@ -140,14 +146,25 @@ def main():
     for routing, name, wires in misplaced[:arguments.top]:
         layers = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(wires.items()))
         print(f"trunk net {name}: {routing:.1f} um routed off M6/M7 ({layers})")
+    if len(misplaced) > arguments.top:
+        print(f"and {len(misplaced) - arguments.top} more trunk nets off M6/M7")
 
-    # Leaf nets may take any signal layer, so their share of M6/M7 is reported and not judged.
+    # Leaf nets on M6 and above
+    raised.sort(reverse=True)
+    for high, name, wires in raised[:arguments.top]:
+        layers = ", ".join(f"{layer} {length:.2f}" for layer, length in sorted(wires.items()))
+        print(f"leaf net {name}: {high:.2f} um on M6 and above ({layers})")
+    if len(raised) > arguments.top:
+        print(f"and {len(raised) - arguments.top} more leaf nets on M6 and above")
+
     trunk_wrong = sum(routing for routing, _, _ in misplaced)
     trunk_total = sum(totals["trunk"].values())
+    leaf_high = sum(high for high, _, _ in raised)
+    leaf_total = sum(totals["leaf"].values())
     figure = (f"{counts['trunk']} trunk nets, {trunk_total:.0f} um, {len(misplaced)} with {trunk_wrong:.1f} um "
-              f"routed off M6/M7 beyond pin access; {counts['leaf']} leaf nets, {leaf_on_trunk_layers:.0f} um "
-              f"of them on M6/M7")
-    return verdict("clock_layers", not misplaced, figure)
+              f"routed off M6/M7 beyond pin access; {counts['leaf']} leaf nets, {leaf_total:.0f} um, "
+              f"{len(raised)} with {leaf_high:.1f} um on M6 and above")
+    return verdict("clock_layers", not misplaced and not raised, figure)
 
 
 if __name__ == "__main__":

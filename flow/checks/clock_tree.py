@@ -1,15 +1,22 @@
 #!/usr/bin/env python3
-"""Clock tree figures of a rre layout, and the long-life clock slew limit at the slow corner."""
+"""Clock tree figures of a rre layout, the long-life clock slew limit at the slow corner and port register skew."""
 
 import argparse
 import re
 import tomllib
+from collections import defaultdict, namedtuple
 from pathlib import Path
 
 from common import CannotRun, default_platform, need_file, run_check, run_tool, verdict
 
 CHECKS_DIR = Path(__file__).resolve().parent
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
+SIDES = ("west", "east", "north", "south")
+
+# Port registers must be clocked within this share of the period of the mean flop arrival of their clock
+PORT_WINDOW_SHARE = 0.05
+
+PortRegister = namedtuple("PortRegister", "distance offset pin clock arrival sides")
 
 
 def clock_slew_limit(path):
@@ -45,9 +52,71 @@ def read_figures(path):
             clock, kind, count = words[1], words[2], int(words[3])
             early_min, early_max, late_min, late_max = (float(value) for value in words[4:8])
             figures["latency"].append((clock, kind, count, early_min, early_max, late_min, late_max))
+        elif words[0] == "period":
+            figures.setdefault("periods", {})[words[1]] = float(words[2])
         else:
             figures[words[0]] = words[1:]
     return figures
+
+
+def read_arrivals(path):
+    """Late arrival at every flop clock pin, the sides of the port registers and the delayed ports by side."""
+    arrivals = {}
+    sides = defaultdict(set)
+    ports = {}
+    for line in need_file(path, "arrivals").read_text().splitlines():
+        words = line.split()
+        try:
+            if not words:
+                continue
+            elif words[0] == "register" and len(words) == 4:
+                arrivals[words[3]] = (words[1], float(words[2]))
+            elif words[0] == "port" and len(words) == 4 and words[1] in SIDES:
+                sides[words[3]].add(words[1])
+            elif words[0] == "ports" and len(words) == 4:
+                ports[words[1]] = (int(words[2]), int(words[3]))
+            else:
+                raise ValueError
+        except ValueError:
+            raise CannotRun(f"{path}: unparsed line: {line}")
+    return arrivals, sides, ports
+
+
+def judge_port_registers(arrivals, sides, periods, share=PORT_WINDOW_SHARE):
+    """Port register groups by clock and side, and every port register by its distance from the clock's mean.
+
+    arrivals maps each flop clock pin to (clock, arrival) and sides maps the port registers' clock pins to the
+    sides of their ports. The mean is over every flop of the clock, which is where the port budgets count from.
+    Returns the means, the group rows, the port registers from the farthest down and those over the window.
+    """
+    by_clock = defaultdict(list)
+    for clock, arrival in arrivals.values():
+        by_clock[clock].append(arrival)
+    means = {clock: sum(values) / len(values) for clock, values in by_clock.items()}
+
+    groups = defaultdict(list)
+    ranked = []
+    for pin, pin_sides in sides.items():
+        if pin not in arrivals:
+            raise CannotRun(f"port register {pin} has no clock arrival")
+        clock, arrival = arrivals[pin]
+        offset = arrival - means[clock]
+        ranked.append(PortRegister(abs(offset), offset, pin, clock, arrival, "/".join(sorted(pin_sides))))
+        for side in pin_sides:
+            groups[(clock, side)].append(offset)
+    ranked.sort(key=lambda entry: (-entry.distance, entry.pin))
+
+    rows = []
+    for (clock, side), offsets in sorted(groups.items(), key=lambda item: (item[0][0], SIDES.index(item[0][1]))):
+        worst = max(offsets, key=abs)
+        rows.append((clock, side, len(offsets), means[clock] + sum(offsets) / len(offsets),
+                     means[clock] + min(offsets), means[clock] + max(offsets), worst))
+
+    missing = {entry.clock for entry in ranked} - set(periods)
+    if missing:
+        raise CannotRun(f"no period for clock {', '.join(sorted(missing))}")
+    over = [entry for entry in ranked if entry.distance > share * periods[entry.clock]]
+    return means, rows, ranked, over
 
 
 def read_skews(path):
@@ -92,10 +161,12 @@ def main():
 
     roles = arguments.role or ["slow", "fast"]
     results = {}
+    ports = {}
     for role in roles:
         figures_path = work / f"figures_{role}.txt"
         skew_path = work / f"skew_{role}.rpt"
-        for path in (figures_path, skew_path):
+        arrivals_path = work / f"arrivals_{role}.txt"
+        for path in (figures_path, skew_path, arrivals_path):
             if path.exists():
                 path.unlink()
         environment = {
@@ -111,6 +182,7 @@ def main():
             "CLOCK_SLEW_PS": str(limit_ps),
             "OUT_FIGURES": str(figures_path),
             "OUT_SKEW": str(skew_path),
+            "OUT_ARRIVALS": str(arrivals_path),
             "OUT_SPEF": str(work / f"extracted_{role}.spef"),
         }
         if parasitics == "spef" and role not in spef_files:
@@ -118,6 +190,7 @@ def main():
         run_tool(["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                   str(CHECKS_DIR / "clock_tree.tcl")], work / f"openroad_{role}.log", environment, timeout=3600)
         results[role] = (read_figures(figures_path), read_skews(skew_path))
+        ports[role] = read_arrivals(arrivals_path)
 
     # Table
     print(f"parasitics: {parasitics}; latency in ps, early min/max and late min/max arrival at clock pins")
@@ -135,6 +208,33 @@ def main():
         print(f"{role:5s} worst clock pin slew {worst:.1f} ps at {pin}, {figures['slew_over'][0]} of "
               f"{figures['clock_pins'][0]} clock pins over {limit_ps:g} ps")
 
+    # Port registers
+    print(f"port registers: late arrival in ps; distance of the worst from the mean of every flop of the clock, "
+          f"window {100 * PORT_WINDOW_SHARE:g}% of the period")
+    print(f"{'role':5s} {'clock':8s} {'group':6s} {'count':>6s} {'mean':>8s} {'min':>8s} {'max':>8s} "
+          f"{'from mean':>10s} {'window':>8s}")
+    judged = {}
+    for role in results:
+        figures = results[role][0]
+        arrivals, sides, side_ports = ports[role]
+        periods = figures.get("periods", {})
+        means, rows, ranked, over = judge_port_registers(arrivals, sides, periods)
+        judged[role] = (ranked, over)
+        for clock, mean in sorted(means.items()):
+            values = [arrival for pin_clock, arrival in arrivals.values() if pin_clock == clock]
+            print(f"{role:5s} {clock:8s} {'flops':6s} {len(values):6d} {mean:8.1f} {min(values):8.1f} "
+                  f"{max(values):8.1f}")
+        for clock, side, count, mean, low, high, worst in rows:
+            print(f"{role:5s} {clock:8s} {side:6s} {count:6d} {mean:8.1f} {low:8.1f} {high:8.1f} {worst:+10.1f} "
+                  f"{PORT_WINDOW_SHARE * periods[clock]:8.1f}")
+        print(f"{role:5s} {len(over)} of {len(ranked)} port registers over the window; ports with a delay "
+              + ", ".join(f"{side} {inputs} in {outputs} out" for side, (inputs, outputs) in side_ports.items()))
+    if "slow" in judged:
+        print("worst port registers at SS, by distance from the mean of their clock")
+        for entry in judged["slow"][0][:10]:
+            print(f"  {entry.offset:+7.1f} ps  at {entry.arrival:6.1f} ps  {entry.clock:8s} {entry.sides:10s} "
+                  f"{entry.pin}")
+
     # Verdict at the slow corner, aged
     if "slow" not in results:
         raise CannotRun("the clock slew limit is judged at the slow corner, which was not run")
@@ -150,10 +250,28 @@ def main():
                           in registers)
     skew_text = ", ".join(f"{clock} {value:.0f} ps" for (clock, check), value in sorted(skews.items())
                           if check == "setup") or "none reported"
+
+    # Port registers at every role run
+    port_texts = []
+    ports_passed = True
+    for role, (ranked, over) in judged.items():
+        tag = CORNER_TAGS[role]
+        if not ranked:
+            port_texts.append(f"{tag} no port register found")
+            ports_passed = False
+        elif over:
+            first = over[0]
+            port_texts.append(f"{tag} {len(over)} of {len(ranked)} over, worst {first.pin} {first.offset:+.1f} ps "
+                              f"from the {first.clock} mean {first.arrival - first.offset:.1f} ps "
+                              f"(window {PORT_WINDOW_SHARE * results[role][0]['periods'][first.clock]:.1f})")
+            ports_passed = False
+        else:
+            port_texts.append(f"{tag} 0 of {len(ranked)} over, worst {ranked[0].offset:+.1f} ps")
     figure = (f"worst clock pin slew {worst:.1f} ps at {pin} (SS aged, limit {limit_ps:g}), "
               f"{figures['slew_over'][0]} pins over; insertion {insertion}; setup skew {skew_text}; "
+              f"port registers {', '.join(port_texts)}; "
               f"utilization {float(figures['utilization'][0]):.1f}%; {parasitics} parasitics")
-    return verdict("clock_tree", worst <= limit_ps, figure)
+    return verdict("clock_tree", worst <= limit_ps and ports_passed, figure)
 
 
 if __name__ == "__main__":

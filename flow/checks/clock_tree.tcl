@@ -1,4 +1,5 @@
-# Clock tree figures of a layout at one corner role: skew, insertion delay, clock pin slew, utilization
+# Clock tree figures of a layout at one corner role: skew, insertion delay, clock pin slew, utilization,
+# port registers
 
 set platform $::env(PLATFORM_DIR)
 set tag $::env(CORNER_TAG)
@@ -118,7 +119,89 @@ foreach clock [all_clocks] {
                      [lindex $early 0] [lindex $early end] [lindex $late 0] [lindex $late end]]
   }
 }
+
+# Clock periods
+foreach clock [all_clocks] {
+  puts $figures [format "period %s %.2f" [get_name $clock] [get_property $clock period]]
+}
 close $figures
+
+# Late arrival at every flop clock pin
+set arrivals [open $::env(OUT_ARRIVALS) w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+    if {[regexp {^fake} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set flop_clock([get_full_name [get_cells -of_objects $pin]]) [get_full_name $pin]
+    puts $arrivals [format "register %s %.2f %s" $name [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+}
+
+# Ports with an input or output delay
+# The timer has no query for port delays, so the constraints in force are written out and read back.
+set constraints_file [file join [file dirname $::env(OUT_ARRIVALS)] constraints_$tag.sdc]
+write_sdc -no_timestamp $constraints_file
+set delayed [dict create]
+set handle [open $constraints_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^set_(input|output)_delay .*\[get_ports \{([^\}]+)\}\]$} $line -> direction port]} {
+    dict set delayed $port $direction
+  }
+}
+close $handle
+
+# Side of the die by the nearest edge of the die box
+set die [$block getDieArea]
+foreach side {west east north south} {
+  set side_ports($side,input) {}
+  set side_ports($side,output) {}
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  # Scan ports carry the shift budget, not a port budget, and clock and reset ports carry no delay.
+  if {![dict exists $delayed $name] || [string match scan_* $name]} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    error "port $name has no pin in the layout"
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gaps [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+              [expr {[$die yMax] - $y}] north [expr {$y - [$die yMin]}] south]
+  set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+  lappend side_ports($side,[dict get $delayed $name]) $port
+}
+
+# Port registers by side
+# Flops whose D pin an input port reaches through logic alone, or whose output reaches an output port the same
+# way. Scan and clock gate enable pins are not D pins, so the scan paths stay out.
+foreach side {west east north south} {
+  set inputs $side_ports($side,input)
+  set outputs $side_ports($side,output)
+  puts $arrivals [format "ports %s %d %d" $side [llength $inputs] [llength $outputs]]
+  if {$inputs ne {}} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[get_property $pin lib_pin_name] eq "D" && [info exists flop_clock($cell)]} {
+        puts $arrivals "port $side input $flop_clock($cell)"
+      }
+    }
+  }
+  if {$outputs ne {}} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[info exists flop_clock($cell)] && $flop_clock($cell) eq [get_full_name $pin]} {
+        puts $arrivals "port $side output $flop_clock($cell)"
+      }
+    }
+  }
+}
+close $arrivals
 
 # Skew as OpenSTA reports it
 sta::redirect_file_begin $::env(OUT_SKEW)
