@@ -148,7 +148,7 @@ by their plusargs. Runs of the layout flow are named by their run record.
    * - R22
      - serious
      - Gated data registers and ungated valid and credit registers differ by one ICG delay, 37 to 44 ps, against a
-       30 ps skew window.
+       skew window of 5% of the period (35.7 ps).
      - No port register is gated.
      - sign-off clocks check, port skew
    * - R23
