@@ -39,13 +39,31 @@ model:
 # routing with its gate, the early sign-off and the equivalence proof
 ci: test verify place check_floorplan early route flow_gate equiv
 
-# The README's layout picture, generated from the final DEF and committed
-layout_image: gds
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=build/rre/final.def \
-	  IMAGE_PNG=$(abspath doc/images/rre_layout.png) openroad -threads 2 -no_init -exit flow/image_routed.tcl
+# README layout picture
+# doc/images/rre_layout.png is a generated file, committed for the README. flow/image_units.py draws it
+# from LAYOUT_DEF, the final DEF of this build unless another run's DEF is given.
+LAYOUT_DEF ?= $(RRE_BUILD)/final.def
+layout_image: $(if $(filter $(RRE_BUILD)/final.def,$(LAYOUT_DEF)),$(RRE_BUILD)/final.odb)
+	$(PYTHON_EXE) flow/image_units.py --platform $(PLATFORM_DIR) --def $(LAYOUT_DEF) --out doc/images/rre_layout.png
 
-# Hand-off views for the NIC top
-handoff: gds views
+# Hand-off views for the NIC top, each read back once written
+# The GDS is the one that the layout flow streams. The kit ships no layout for the abstract SRAM macros, so
+# they stay empty cells in it, and the check counts them.
+handoff: views | $(RRE_CHECKS)
+	$(RRE_CHECK_RUN) $(PYTHON_EXE) flow/views_check.py --def $(RRE_BUILD)/final.def --work $(RRE_CHECKS)/views \
+	  gds --gds $(RRE_BUILD)/final.gds | tee $(RRE_CHECKS)/views_gds.rpt
+	$(RRE_CHECK_RUN) $(PYTHON) flow/checks/lef_pins.py --lef $(RRE_BUILD)/views/rre.lef --def $(RRE_BUILD)/final.def \
+	  | tee $(RRE_CHECKS)/lef_pins.rpt
+	$(RRE_CHECK_RUN) $(PYTHON) flow/views_check.py --def $(RRE_BUILD)/final.def --work $(RRE_CHECKS)/views \
+	  --threads $(RRE_CHECK_THREADS) liberty \
+	  $(foreach corner,slow typical fast,--lib $(corner)=$(RRE_BUILD)/views/rre_$(corner).lib) \
+	  | tee $(RRE_CHECKS)/views_liberty.rpt
+	$(RRE_CHECK_RUN) $(PYTHON) flow/views_check.py --def $(RRE_BUILD)/final.def --work $(RRE_CHECKS)/views \
+	  --threads $(RRE_CHECK_THREADS) netlist --netlist $(RRE_BUILD)/views/rre.v --spef $(RRE_BUILD)/views/rre.spef \
+	  | tee $(RRE_CHECKS)/views_netlist.rpt
+	$(RRE_CHECK_RUN) $(PYTHON) flow/views_check.py --work $(RRE_CHECKS)/views --threads $(RRE_CHECK_THREADS) \
+	  sdc $(foreach mode,func shift capture,--sdc $(RRE_BUILD)/views/rre_$(mode).sdc) --netlist $(RRE_BUILD)/views/rre.v \
+	  | tee $(RRE_CHECKS)/views_sdc.rpt
 
 # The whole sign-off from a clean checkout, then the project's own checks
 signoff: gds longlife macro_power

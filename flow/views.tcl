@@ -1,7 +1,8 @@
-# Hand-off views of the final block: LEF, Liberty of one corner, netlist, SPEF and SDC
+# Hand-off views of the final block: Liberty of one corner, and with the slow one LEF, netlist, SPEF and SDC
 
 # One corner a session, because with several loaded a view takes the slow corner's clock-to-output.
 set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS)
 set corner $::env(VIEW_CORNER)
 set views $results/views
@@ -34,7 +35,7 @@ read_spef $results/final.spef
 set ::SIGNOFF_ROLE $corner
 set ::clock_tree_built 1
 proc set_driving_cell {args} {}
-source [file join [file dirname [file normalize [info script]]] .. constraints rre_func.sdc]
+source [file join $flow_dir .. constraints rre_func.sdc]
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name rre_$corner $views/rre_$corner.lib
@@ -45,6 +46,6 @@ if {$corner eq "slow"} {
                                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL] \
     $views/rre.v
   file copy -force $results/final.spef $views/rre.spef
-  write_sdc $views/rre_func.sdc
+  source [file join $flow_dir views_sdc.tcl]
 }
 puts "Views: $corner written to $views"

@@ -1,0 +1,70 @@
+library (rre_typical) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1pW";
+  capacitive_load_unit (1,fF);
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  nom_process : 1.0;
+  nom_temperature : 25;
+  nom_voltage : 0.7;
+
+  cell ("rre") {
+    area : 80.0;
+    is_macro_cell : true;
+    timing_model_type : extracted;
+    pin ("clk") {
+      direction : input;
+      clock : true;
+      capacitance : 3.7;
+      timing () {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise (scalar) { values ("270"); }
+        cell_fall (scalar) { values ("270"); }
+      }
+      timing () {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise (scalar) { values ("290"); }
+        cell_fall (scalar) { values ("290"); }
+      }
+    }
+    pin ("in_valid") {
+      direction : input;
+      capacitance : 0.8;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("40"); }
+        fall_constraint (scalar) { values ("40"); }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("15"); }
+        fall_constraint (scalar) { values ("15"); }
+      }
+    }
+    pin ("in_credit") {
+      direction : output;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("330"); }
+        rise_transition (scalar) { values ("15"); }
+        cell_fall (scalar) { values ("330"); }
+        fall_transition (scalar) { values ("15"); }
+      }
+    }
+  }
+}
