@@ -148,10 +148,15 @@ $(RRE_BUILD)/final.png: $(RRE_STAMPS)/final_image.sha256
 signoff/rre.power.toml: $(RRE_BUILD)/final.odb flow/power_sources.py
 	$(PYTHON) flow/power_sources.py --def $(RRE_BUILD)/final.def --out $@
 
-# Hand-off views: LEF, Liberty at each corner, netlist, SPEF and SDC, one laypnr session a corner
+# Hand-off views: LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode, one laypnr session a corner
+# The views wait for the final layout and its GDS through RRE_FINAL. A build folder that holds a finished layout
+# without the stage stamps, such as a copy, takes RRE_FINAL= on the command line, so that make uses the layout as
+# it stands and does not run the flow again.
+RRE_FINAL ?= $(RRE_BUILD)/final.gds
 views: $(RRE_BUILD)/views/rre_fast.lib
-$(RRE_STAMPS)/views.sha256: $(RRE_BUILD)/final.odb $(RRE_SDC_INPUTS) flow/views.tcl
-$(RRE_BUILD)/views/rre_fast.lib: $(RRE_STAMPS)/views.sha256
+$(RRE_STAMPS)/views.sha256: $(RRE_FINAL) $(RRE_SDC_INPUTS) flow/views.tcl flow/views_sdc.tcl
+$(RRE_BUILD)/views/rre_fast.lib: $(RRE_STAMPS)/views.sha256 | $(RRE_LOGS)
+	rm -rf $(RRE_BUILD)/views
 	for corner in slow typical fast; do \
 	  $(RRE_ENV) VIEW_CORNER=$$corner laypnr -exit flow/views.tcl > $(RRE_LOGS)/9_views_$$corner.log 2>&1 \
 	    || { tail -20 $(RRE_LOGS)/9_views_$$corner.log; exit 1; }; \
