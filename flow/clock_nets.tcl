@@ -30,21 +30,36 @@ proc clock_trunk_nets {block} {
 
 # The router keeps the -clock range of set_routing_layers only where a net leaves its gcell, so short
 # trunk nets between neighbouring buffers, and the nets from clock gates to their first buffer, ended up on
-# M2 and M3. A layer range on each trunk net holds those on M6 and M7 as well.
-proc hold_trunk_layers {block} {
-  set names [lmap net [clock_trunk_nets $block] {$net getName}]
-  if {[llength $names] > 0} {
-    set_net_routing -layers M6-M7 [get_nets $names]
+# M2 and M3. A layer range on each trunk net holds those on M6 and M7 as well. The long-life set-up keeps
+# the leaf nets below M6, where the -clock range had put about 4 mm of them. Each leaf net gets M4 and M5,
+# whose resistance the tree stage assumes: on M2 to M5 the leaves came out at up to 67 ps of slew.
+proc hold_clock_layers {block} {
+  set trunk [dict create]
+  foreach net [clock_trunk_nets $block] {
+    dict set trunk [$net getName] 1
   }
-  return [llength $names]
+  set leaves [list]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && ![dict exists $trunk [$net getName]]} {
+      lappend leaves [$net getName]
+    }
+  }
+  if {[dict size $trunk] > 0} {
+    set_net_routing -layers M6-M7 [get_nets [dict keys $trunk]]
+  }
+  if {[llength $leaves] > 0} {
+    set_net_routing -layers M4-M5 [get_nets $leaves]
+  }
+  return [list [dict size $trunk] [llength $leaves]]
 }
 
 # Clock drivers
 # Every clock net is held to a slew limit at its driver and at each of its loads, on whatever parasitics
 # the session holds. A driver over the limit takes the next size of its kind. A driver that is already the
 # largest of its kind and over the second, higher limit gets two repeaters, one for the loads on either side
-# of it, each half way between the driver and the middle of its loads. The repeaters delay their branch, so
-# they are kept for the nets that resizing cannot mend.
+# of it, each at the middle of its loads. A leaf net whose loads lie on both sides of a macro has to go round
+# it below M6, and a repeater among the far loads gives them a sharp edge again. The repeaters delay their
+# branch, so they are kept for the nets that resizing cannot mend.
 proc size_clock_drivers {block limit repeat_limit} {
   set next_size [dict create]
   foreach family {{BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
@@ -112,10 +127,8 @@ proc size_clock_drivers {block limit repeat_limit} {
       if {[llength $group] == 0} {
         continue
       }
-      set middle_x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] \
-                           + $driver_x) / 2000.0}]
-      set middle_y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] \
-                           + $driver_y) / 2000.0}]
+      set middle_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+      set middle_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / 1000.0}]
       insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
         -buffer_cell BUFx16f_ASAP7_75t_L -location [list $middle_x $middle_y] \
         -buffer_name ${name}_${side}_repeater -net_name ${name}_${side}
@@ -124,4 +137,149 @@ proc size_clock_drivers {block limit repeat_limit} {
     }
   }
   return [list $resized $repeaters]
+}
+
+# Mean late arrival at the register and clock gate clock pins of a net
+proc leaf_arrival {net} {
+  set arrivals [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Extra wire, beyond the shortest, of a route below M6 between two points, in database units of 1 nm.
+# Macros that stand less than 3 um apart, such as the stacked delay-line macros, leave no way between them.
+proc detour {x1 y1 x2 y2 boxes} {
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set spans [list]
+  foreach box $boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$box_left < $right && $box_right > $left} {
+      lappend spans [list $box_bottom $box_top]
+    }
+  }
+  set merged [list]
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] > 0 && [lindex $span 0] - [lindex $merged end 1] < 3000} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  set best 1e12
+  foreach y [concat [list $y1 $y2] {*}[lmap span $merged {list [expr {[lindex $span 0] - 1000}] [expr {[lindex $span 1] + 1000}]}]] {
+    set free 1
+    foreach span $merged {
+      if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set best [expr {min($best, abs($y - $y1) + abs($y - $y2) - abs($y1 - $y2))}]
+    }
+  }
+  return $best
+}
+
+# Leaves across macros
+# Macros block M1 to M4, and leaf nets keep below M6, so a leaf net cannot cross a macro from east to west.
+# The tree builder does not know that, and a leaf whose registers lay on both sides of a macro was routed
+# 70 um round it, at 63 ps of slew. Each register or clock gate that a macro cuts off from its leaf driver
+# moves to the nearest leaf on its own side whose sinks arrive within 8 ps of its old leaf's. Behind a clock
+# gate, that leaf must come from a copy of the same gate, with the same enables. Sinks with no such leaf
+# get a repeater among them, which takes the detour on its one input.
+proc reconnect_across_macros {block stage} {
+  set macro_boxes [list]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set leaf_drivers [list]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || [string match port_leaf_* [$driver getName]]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set kind buffer
+      set output Y
+    } elseif {[string match ICG* $master]} {
+      set kind "gate [[$driver findITerm ENA] getNet] [[$driver findITerm SE] getNet]"
+      set output GCLK
+      set sinks [lmap iterm $sinks {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        set iterm
+      }]
+    } else {
+      continue
+    }
+    lassign [[$driver findITerm $output] getAvgXY] found x y
+    lappend leaf_drivers [list $net $x $y [leaf_arrival $net] $sinks $kind]
+  }
+  set moved 0
+  set added [dict create]
+  set cut_off [dict create]
+  foreach leaf $leaf_drivers {
+    lassign $leaf net x y arrival sinks kind
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found register_x register_y
+      if {[detour $x $y $register_x $register_y $macro_boxes] < 20000} {
+        continue
+      }
+      set best ""
+      set best_distance 1e12
+      foreach other $leaf_drivers {
+        lassign $other other_net other_x other_y other_arrival other_sinks other_kind
+        set distance [expr {abs($other_x - $register_x) + abs($other_y - $register_y)}]
+        if {$other_net eq $net || $other_kind ne $kind || abs($other_arrival - $arrival) > 8.0 || $distance > 30000
+            || $distance >= $best_distance
+            || ([dict exists $added [$other_net getName]] && [dict get $added [$other_net getName]] >= 3)
+            || [detour $other_x $other_y $register_x $register_y $macro_boxes] > 2000} {
+          continue
+        }
+        set best $other_net
+        set best_distance $distance
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        dict incr added [$best getName]
+        incr moved
+      } else {
+        dict lappend cut_off [$net getName] [list [$iterm getInst] [[$iterm getMTerm] getName] $register_x $register_y]
+      }
+    }
+  }
+  dict for {name pins} $cut_off {
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins] / 1000.0}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 3}]] / [llength $pins] / 1000.0}]
+    regsub -all {[^A-Za-z0-9_]} $name _ label
+    insert_buffer -load_pins [get_pins [lmap pin $pins {format %s/%s [[lindex $pin 0] getName] [lindex $pin 1]}]] \
+      -buffer_cell BUFx6f_ASAP7_75t_L -location [list $middle_x $middle_y] \
+      -buffer_name ${label}_${stage}_repeater -net_name ${label}_${stage}
+    [[[lindex $pins 0 0] findITerm [lindex $pins 0 1]] getNet] setSigType CLOCK
+  }
+  return [list $moved [dict size $cut_off]]
 }

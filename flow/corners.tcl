@@ -29,3 +29,12 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
 }
+
+# Derates by analysis
+# OpenSTA holds one set of derates for every corner, so a session with both corners takes the slow corner's
+# late derate, aging included, for the fast corner as well. That made hold at FF about 7% of the clock
+# latency worse than sign-off reads it, and the flow padded port paths against it. Hold repair and the
+# hold figures therefore run under the fast set, and setup under the set of both corners.
+proc use_derates {role} {
+  source [file join $::env(LONGLIFE_DIR) longlife_$role.tcl]
+}

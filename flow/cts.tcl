@@ -6,6 +6,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 read_db $results/3_place.odb
 read_sdc $flow_dir/../constraints/rre_layout.sdc
 source $flow_dir/rc.tcl
+source $flow_dir/clock_nets.tcl
 
 # Layers
 # Clock nets that reach no register or macro clock pin, which is the trunk from the root to the last buffer
@@ -30,6 +31,83 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock: [llength $macro_pins] macro clock pins taken off the tree"
+
+# Port register leaves
+# The port budgets count from the mean clock arrival of the registers, and every register on a port path
+# must arrive within 5% of the period of that mean at each corner. The tree builder does not know which
+# registers these are, and once hung four west header registers on a leaf 46 ps late, so they get leaves of
+# their own.
+set port_inputs [list]
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk reg_clk rst_n reg_rst_n scan_mode scan_en}} {
+    lappend port_inputs $port
+  }
+}
+set port_instances [dict create]
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+               [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[sta::object_type $pin] eq "Pin"} {
+    dict set port_instances [string map {\\ {}} [get_full_name [get_property $pin instance]]] 1
+  }
+}
+set port_registers [list]
+foreach name [dict keys $port_instances] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  # Only registers on the core clock's own net. The register port's clock has 250 ps of window, and the
+  # few gated registers on port paths (chain ends, completion and credit paths) follow their gate.
+  set bterms [[$clock_pin getNet] getBTerms]
+  if {[llength $bterms] == 0 || [[lindex $bterms 0] getName] ne "clk"} {
+    continue
+  }
+  lappend port_registers $inst
+  $clock_pin disconnect
+}
+
+# The registers are grouped by place, at most 16 to a leaf buffer on the clock net, ahead of the tree. The
+# tree builder then balances each leaf, with the time behind its buffer, against the rest of the tree.
+set clock_net [[$block findBTerm clk] getNet]
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {15 * $dbu}]
+set bins [dict create]
+foreach inst $port_registers {
+  lassign [$inst getLocation] x y
+  dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list [expr {$x + $y}] $inst]
+}
+set leaves [list]
+set leaf_count 0
+dict for {key members} $bins {
+  set members [lsort -integer -index 0 $members]
+  set groups [expr {([llength $members] + 15) / 16}]
+  set size [expr {([llength $members] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $members]} {incr first $size} {
+    set group [lmap member [lrange $members $first [expr {$first + $size - 1}]] {lindex $member 1}]
+    set xs [lmap inst $group {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $group {lindex [$inst getLocation] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $group]}]
+    set master [[ord::get_db] findMaster [expr {[llength $group] > 8 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]]
+    set buffer [odb::dbInst_create $block $master "port_leaf_${leaf_count}"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "port_leaf_${leaf_count}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach inst $group {
+      [$inst findITerm CLK] connect $net
+    }
+    [$buffer findITerm A] connect $clock_net
+    lappend leaves [list $buffer $group $x $y]
+    incr leaf_count
+  }
+}
+puts "Clock: [llength $port_registers] port registers on $leaf_count leaves of their own"
 
 # Tree
 # Strong LVT buffers and a sink slew aim under the 50 ps clock limit of the long-life set-up. The limit on
@@ -161,6 +239,30 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# Port register leaves as built
+# Each leaf's arrival against the mean arrival of the registers, late at SS
+set total 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock == 1"] {
+  if {[get_property [get_property $pin instance] is_macro]} {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set mean_arrival [expr {$total / $count}]
+
+set arrivals [lmap leaf $leaves {leaf_arrival [[[lindex $leaf 0] findITerm Y] getNet]}]
+set leaf_report [open $reports/cts_port_leaves.rpt w]
+puts $leaf_report [format "mean register arrival %.1f ps at SS" $mean_arrival]
+foreach leaf $leaves arrival $arrivals {
+  lassign $leaf buffer group x y
+  puts $leaf_report [format "%-14s %2d registers at (%6.1f, %6.1f) um, tap %-28s leaf %+6.1f ps from the mean" \
+                       [$buffer getName] [llength $group] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                       [[[$buffer findITerm A] getNet] getName] [expr {$arrival - $mean_arrival}]]
+}
+close $leaf_report
+
 set macro_report [open $reports/cts_macro_clocks.rpt w]
 puts $macro_report [format "registers %.1f ps at FF" $register_arrival]
 dict for {pin choice} $chosen {
@@ -171,11 +273,16 @@ dict for {pin choice} $chosen {
 }
 close $macro_report
 
+# Leaves across macros
+estimate_parasitics -placement
+lassign [reconnect_across_macros $block tree] moved repeaters
+puts "Clock: $moved registers and clock gates moved off leaves across macros, $repeaters repeaters"
+estimate_parasitics -placement
+
 # Clock drivers
 # Extracted clock nets came out up to 25 ps slower than these estimates where the trunk had to detour on
 # crowded M6 and M7, so every clock net is held to 40 ps here against the limit of 50, and repeaters are
 # added over 44 ps.
-source $flow_dir/clock_nets.tcl
 for {set round 0} {$round < 6} {incr round} {
   lassign [size_clock_drivers $block 40.0 44.0] resized repeaters
   puts "Clock: $resized clock drivers resized, $repeaters repeaters"
@@ -194,13 +301,18 @@ source $flow_dir/scan_leaves.tcl
 estimate_parasitics -placement
 
 # Repair
-# Setup is repaired on the slow corner and hold on the fast one. The hold margin covers the gap between
-# these estimates and extracted wires at sign-off, which times one corner at a time.
+# Setup is repaired on the slow corner and hold on the fast one, under the fast corner's own derates. Hold
+# repair keeps 40 ps of setup in hand there, which covers the aging derate that it does not see, and setup
+# is repaired again under the slow derates after it. The hold margin covers the gap between these estimates
+# and extracted wires at sign-off.
 source $flow_dir/stage_report.tcl
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+use_derates fast
+repair_timing -hold -hold_margin 5 -setup_margin 40
+use_derates all
+repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement -verbose
 

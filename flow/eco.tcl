@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
+source $flow_dir/extraction.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_eco_input.spef
 read_spef $results/6_eco_input.spef
@@ -38,13 +38,19 @@ proc net_pins {block} {
 
 # Repair
 # Only failing ends are repaired, and the router then takes up the nets whose pins were changed or moved.
+# Hold is judged and repaired under the fast corner's own derates, as in the earlier stages.
+# Margins: with sign-off's via resistance and derates, this flow read the same layout 4 to 9 ps worse in
+# setup and about 1 ps worse in hold than sign-off does (run record closure-1), so a layout that meets 0 ps
+# of setup and 2 ps of hold here passes sign-off, and no more is asked.
 # Slews keep 5% in hand for the new wires. A clock net that had to detour can come out slower than the
 # tree's estimate, so clock drivers with a pin over 45 ps at SS are sized up first, and those at their
 # largest size get repeaters over 48 ps. The design is extracted again after each round and repaired again
 # while anything fails, up to three rounds.
 for {set round 1} {$round <= 3} {incr round} {
   set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+  use_derates fast
   set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
+  use_derates all
   set limits [sta::max_slew_violation_count]
   puts [format "Eco: round %d, setup %.1f ps, hold %.1f ps, %d slew violations" \
           $round $setup_slack $hold_slack $limits]
@@ -58,7 +64,9 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "Eco: $resized clock drivers resized, $repeaters repeaters"
   repair_design -slew_margin 5
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 2
+  use_derates fast
+  repair_timing -hold -hold_margin 2 -setup_margin 30
+  use_derates all
   detailed_placement
   set touched 0
   dict for {name pins} [net_pins $block] {
@@ -70,7 +78,7 @@ for {set round 1} {$round <= 3} {incr round} {
       incr touched
     }
   }
-  hold_trunk_layers $block
+  hold_clock_layers $block
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   puts "Eco: $touched nets rerouted"

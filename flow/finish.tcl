@@ -28,8 +28,34 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $results/final
 
 # Parasitics and timing
 # The kit's extraction rules hold one model, which serves both corners.
-define_process_corner -ext_model_index 0 X
+source $flow_dir/extraction.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
 report_stage final
+
+# Input port paths
+# The ten worst setup paths from the inputs that carry a budget, with the hold buffers that each carries,
+# because hold padding against the early clock of a port register once cost such a path its setup.
+set budget_inputs [get_ports {in_valid in_data* in_byte_valid* in_header* hw_credit cq_ready reg_req reg_write
+                              reg_addr* reg_wdata*}]
+report_checks -from $budget_inputs -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+  > $reports/final_input_paths.rpt
+set paths [open $reports/final_input_paths.rpt]
+set text [read $paths]
+close $paths
+set summary [open $reports/final_input_summary.rpt w]
+foreach path [lrange [regexp -all -inline -indices {Startpoint:} $text] 0 end] {
+  set start [lindex $path 0]
+  set end [string first "slack" $text $start]
+  set body [string range $text $start [string first "\n" $text $end]]
+  regexp {Startpoint: (\S+)} $body -> from
+  regexp {Endpoint: (\S+)} $body -> to
+  regexp {(-?[\d.]+)\s+slack} $body -> slack
+  set holds [regexp -all {\mhold\d+/} $body]
+  puts $summary [format "%8.1f ps  %2d hold buffers  %s -> %s" $slack $holds $from $to]
+}
+close $summary
+puts "Final: input paths"
+puts [exec cat $reports/final_input_summary.rpt]
+

@@ -10,10 +10,19 @@ source $flow_dir/rc.tcl
 source $flow_dir/stage_report.tcl
 
 # Layers
-# The trunk keeps to M6 and M7, as in the tree stage. M1 holds only pins and rails.
+# The trunk keeps to M6 and M7, as in the tree stage, and the leaf nets to M4 and M5. M1 holds only pins
+# and rails.
 source $flow_dir/clock_nets.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
-puts "Route: [hold_trunk_layers [ord::get_db_block]] trunk nets held to M6 and M7"
+
+# Leaves across macros, once more, because repair in the tree stage moves cells
+set block [ord::get_db_block]
+estimate_parasitics -placement
+lassign [reconnect_across_macros $block route] moved repeaters
+puts "Route: $moved registers and clock gates moved off leaves across macros, $repeaters repeaters"
+detailed_placement
+lassign [hold_clock_layers $block] trunk_count leaf_count
+puts "Route: $trunk_count trunk nets held to M6 and M7, $leaf_count leaf nets to M4 and M5"
 set_global_routing_layer_adjustment M2-M7 0.15
 
 # Global route
@@ -25,7 +34,10 @@ report_stage groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 5
+use_derates fast
+repair_timing -hold -hold_margin 5 -setup_margin 40
+use_derates all
+repair_timing -setup -setup_margin 3
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
@@ -48,7 +60,7 @@ write_db $results/5_route.odb
 write_def $results/5_route.def
 
 # Reports on extracted wires
-define_process_corner -ext_model_index 0 X
+source $flow_dir/extraction.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_route.spef
 read_spef $results/5_route.spef

@@ -72,6 +72,7 @@ while {[set output_port [$block findBTerm "scan_out\[$chain_count\]"]] ne "NULL"
   if {$object ne $input_port} {
     error "scan_out\[$chain_count\] traces back to [$object getName]"
   }
+  set order_as_stitched $order
 
   # The flops are put in the order of a walk down the clock tree, so that neighbours on the chain share as
   # much of the tree as they can. At each branch of the tree the subtrees follow their mean position in the
@@ -104,6 +105,13 @@ while {[set output_port [$block findBTerm "scan_out\[$chain_count\]"]] ne "NULL"
     incr index
   }
   set order [lmap entry [lsort -index 1 $keyed] {lindex $entry 0}]
+
+  # The first and last flops keep their places. They are on the scan ports' paths, and the tree stage has
+  # hung them on the port leaves.
+  set head [lindex $order_as_stitched 0]
+  set tail [lindex $order_as_stitched end]
+  set order [concat [list $head] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order $head] $tail] \
+               [list $tail]]
   incr leaf_groups [llength [lsort -unique [lmap levels $prefixes {lindex $levels end}]]]
 
   # A synchroniser's first stage may not end a chain, because its capture is not repeatable.

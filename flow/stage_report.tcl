@@ -6,8 +6,12 @@ proc report_stage {stage} {
 
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $reports/${stage}_paths.rpt
+  use_derates fast
   report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $reports/${stage}_hold_paths.rpt
+  set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set hold_tns [expr {1e12 * [sta::total_negative_slack_cmd min]}]
+  use_derates all
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
   report_clock_skew > $reports/${stage}_skew.rpt
 
@@ -45,10 +49,9 @@ proc report_stage {stage} {
   }
 
   set figures [open $reports/${stage}_figures.rpt w]
-  foreach {check side} {setup max hold min} {
-    puts $figures [format "%s WNS %.1f ps, TNS %.1f ps" $check [expr {1e12 * [sta::worst_slack_cmd $side]}] \
-                     [expr {1e12 * [sta::total_negative_slack_cmd $side]}]]
-  }
+  puts $figures [format "setup WNS %.1f ps, TNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+                   [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+  puts $figures [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
   puts $figures [format "cells %d, SLVT %d (%.1f%%), LVT %d, RVT %d" $cells [dict get $flavours SL] \
                    [expr {100.0 * [dict get $flavours SL] / $cells}] [dict get $flavours L] [dict get $flavours R]]
   dict for {corner values} $latencies {
