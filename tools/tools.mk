@@ -18,7 +18,7 @@ RRE_FUNC_SDC := constraints/rre_func.sdc
 RRE_LONGLIFE := $(RRE_BUILD)/longlife/longlife_all.tcl
 RRE_LONGLIFE_FILES := $(addprefix $(RRE_BUILD)/longlife/longlife_,$(addsuffix .tcl,slow typical fast all))
 RRE_SDC_INPUTS := $(RRE_CONSTRAINTS) $(RRE_LONGLIFE_FILES) $(SIGNOFF_HOME)/sdc.tcl
-RRE_LATE_SCRIPTS := flow/corners.tcl flow/rc.tcl flow/stage_report.tcl flow/clock_nets.tcl constraints/rre_layout.sdc
+RRE_LATE_SCRIPTS := flow/corners.tcl flow/rc.tcl flow/extraction.tcl flow/stage_report.tcl flow/clock_nets.tcl constraints/rre_layout.sdc
 
 # Every stage reads the same settings from the environment.
 RRE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(RRE_THREADS) \
