@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all test ci bench verify early model signoff handoff macro_power layout_image
+.PHONY: all test ci bench verify early model signoff release handoff macro_power layout_image
 
 all: gds views
 
@@ -66,6 +66,11 @@ handoff: views | $(RRE_CHECKS)
 	  | tee $(RRE_CHECKS)/views_sdc.rpt
 
 # The whole sign-off from a clean checkout, then the project's own checks
+# SIGNOFF_ARGS passes options such as --record to the sign-off command.
 signoff: gds longlife macro_power
-	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
+
+# The release bars on the layout that make signoff has built; no item may be open
+release: gds longlife macro_power
+	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_ARGS)
