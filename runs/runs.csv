@@ -5,3 +5,5 @@ cts-1,a1bdf46,clock tree,12.7,0,4.8,,,138271,20884,placement parasitics; SS aged
 route-1,a1bdf46,final,0.8,0,4.1,153,0,146611,21582,extracted; setup +7.2 ps in the ECO session; overflow in tracks after repair; utilization 78.3%; SLVT 12.4%; 18 clock pins over 50 ps
 route-2,7f541d0,final,1.7,0,5.8,329,0,131978,20478,extracted; setup +6.7 ps in the ECO session; utilization 76.4%; SLVT 14.6%; 8916 hold buffers; worst clock-network pin 47.5 ps
 signoff-3,7f541d0,sign-off,-1.3,-1.3,8.2,,0,131973,20225,whole run: fails setup (1 endpoint) and port skew (4 registers); IR 1.69%; power 72.1 mW; mutants 96.7% / 100%
+closure-1,e609eca,final,0.8,0,6.8,283,0,129326,20266,flow's figures on extracted wires; port leaves of their own; leaf clock nets on M4/M5; hold under the fast derates; via resistance in extraction; 5335 hold buffers; SLVT 16.3%
+q8,e609eca,sign-off (slack and electrical),7.4,0,7.9,,,,,signoff --only slack clocks electrical on closure-1: slack and electrical pass; clocks not read (stopped during the audits)
