@@ -192,6 +192,26 @@ def test_clock_layers_passes_leaf_nets_below_m6(tmp_path):
     assert "3 leaf nets, 16 um, 0 with 0.0 um on M6 and above" in output
 
 
+def test_clock_layers_reports_each_clock_from_its_own_port():
+    code, output = run("clock_layers.py", "--def", CASES / "clock_two_ports.def")
+    assert code == 0, output
+    rows = {tuple(line.split()[:2]): line.split()[2:] for line in output.splitlines()
+            if line.startswith(("core_clk ", "reg_clk "))}
+    assert rows[("core_clk", "trunk")] == "2 0.0 0.2 0.0 0.0 0.0 10.0 8.0 0.0 0.0 18.2".split()
+    assert rows[("core_clk", "leaf")] == "1 0.0 4.9 2.1 0.0 0.0 0.0 0.0 0.0 0.0 7.0".split()
+    assert rows[("reg_clk", "trunk")] == "1 0.0 0.0 0.0 0.0 0.0 5.1 3.9 0.0 0.0 9.0".split()
+    assert rows[("reg_clk", "leaf")] == "1 0.0 0.0 0.0 4.8 0.0 0.0 0.0 0.0 0.0 4.8".split()
+    assert "trunk       3       0.0       0.2" in output
+    assert "clock_layers: PASS 3 trunk nets, 27 um" in output
+
+
+def test_clock_layers_names_a_clock_without_nets():
+    code, output = run("clock_layers.py", "--def", CASES / "clock_trunk_on_m3.def")
+    assert code == 1, output
+    assert "reg_clk  no net reaches port reg_clk" in output
+    assert "core_clk trunk       3" in output
+
+
 # Layouts made up for the clock tree and flow gate tests
 def small_layout(path, flops, extra_nets=""):
     """A row of flops on one clock net behind a small buffer, placed but not routed."""
@@ -259,10 +279,11 @@ def test_flow_gate_fails_on_slack_drc_and_unrouted_net(tmp_path):
     assert "constraints match nothing, first stale.sdc: [WARNING STA-0349] instance 'u_removed_register'" in output
 
 
-def port_layout(path, delayed_buffers):
+def port_layout(path, delayed_buffers, output_buffer=True):
     """Eight flops on one leaf; in_valid into u_flop_0, u_flop_1 onto hw_valid, scan_in[0] into u_flop_2's scan input.
 
     The clock of u_flop_0 passes through a chain of extra buffers, so it arrives later than the other flops.
+    hw_valid sits 50 um east of u_flop_1, which drives it through a strong buffer or else from its own output.
     """
     rows = "".join(f"ROW ROW_{row} asap7sc7p5t 0 {270 * row} {'N' if row % 2 == 0 else 'FS'} DO 1000 BY 1 "
                    f"STEP 54 0 ;\n" for row in range(40))
@@ -271,6 +292,8 @@ def port_layout(path, delayed_buffers):
                    for index in range(delayed_buffers)]
     components += [f"    - u_flop_{index} SDFHx1_ASAP7_75t_L + PLACED ( {2700 + 1080 * index} 1080 ) N ;"
                    for index in range(8)]
+    if output_buffer:
+        components.append("    - u_output BUFx12f_ASAP7_75t_R + PLACED ( 3780 2160 ) N ;")
     chain = ["clock_leaf"] + [f"clock_delay_{index}" for index in range(delayed_buffers)]
     nets = [f"    - clk ( PIN clk ) ( u_driver A ) + USE CLOCK ;",
             "    - clock_leaf ( u_driver Y ) " + "".join(f"( u_flop_{index} CLK ) " for index in range(1, 8))
@@ -279,10 +302,13 @@ def port_layout(path, delayed_buffers):
         load = f"( u_delay_{index + 1} A )" if index + 1 < delayed_buffers else "( u_flop_0 CLK )"
         nets.append(f"    - {chain[index + 1]} ( u_delay_{index} Y ) {load} + USE CLOCK ;")
     nets += ["    - in_valid ( PIN in_valid ) ( u_flop_0 D ) ;",
+             "    - hw_valid ( PIN hw_valid ) ( u_output Y ) ;" if output_buffer else
              "    - hw_valid ( PIN hw_valid ) ( u_flop_1 QN ) ;",
              "    - scan_in_0 ( PIN scan_in[0] ) ( u_flop_2 SI ) ;",
              "    - scan_en ( PIN scan_en ) " + "".join(f"( u_flop_{index} SE ) " for index in range(8)) + ";",
              "    - internal ( u_flop_0 QN ) ( u_flop_1 D ) ;"]
+    if output_buffer:
+        nets.append("    - hw_valid_q ( u_flop_1 QN ) ( u_output A ) ;")
     pins = [("clk", "INPUT", 0, 5400), ("in_valid", "INPUT", 0, 2160), ("hw_valid", "OUTPUT", 54000, 2160),
             ("scan_in[0]", "INPUT", 27000, 10800), ("scan_en", "INPUT", 27540, 10800)]
     pin_text = "".join(f"    - {name} + NET {name.replace('[0]', '_0')} + DIRECTION {direction} + USE SIGNAL\n"
@@ -328,6 +354,74 @@ def test_clock_tree_passes_balanced_port_registers(tmp_path):
                        "--work", tmp_path / "work")
     assert code == 0, output
     assert "port registers SS 0 of 2 over" in output
+
+
+def test_clock_tree_fails_on_slow_output_transition(tmp_path):
+    layout, constraints = port_layout(tmp_path / "unbuffered.def", delayed_buffers=0, output_buffer=False)
+    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
+                       "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "slow  worst data pin slew 118.3 ps at hw_valid, 2 of 20 data pins over 80 ps" in output
+    assert "(limit 80), 2 pins over; insertion" in output
+    assert "port registers SS 0 of 2 over" in output
+
+
+def test_clock_tree_fails_on_data_pins_over_a_made_up_limit(tmp_path):
+    limits = tmp_path / "tight.limits.toml"
+    limits.write_text((ROOT / "signoff" / "rre.limits.toml").read_text().replace("max_slew_ns = 0.080",
+                                                                                  "max_slew_ns = 0.001"))
+    layout, constraints = port_layout(tmp_path / "balanced.def", delayed_buffers=0)
+    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
+                       "--limits", limits, "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "clock_tree: FAIL" in output
+    assert "0 pins over; worst data pin slew" in output and "(limit 1)" in output
+    assert "data pins over 1 ps" in output
+
+
+def test_clock_tree_cannot_run_without_data_limit(tmp_path):
+    limits = tmp_path / "no_data.limits.toml"
+    limits.write_text((ROOT / "signoff" / "rre.limits.toml").read_text().replace("max_slew_ns = 0.080\n", ""))
+    code, output = run("clock_tree.py", "--def", CASES / "clock_trunk_on_m3.def", "--limits", limits,
+                       "--work", tmp_path / "work")
+    assert code == 2, output
+    assert "has no max_slew_ns in [timing]" in output
+
+
+FIGURES = """parasitics placement
+utilization 61.20
+clock_pins 8
+slew_worst 21.40 u_flop_0/CLK
+slew_over 0
+data_pins 30
+data_worst 35.10 u_flop_1/QN
+data_over 0
+data_untimed 2 u_flop_0/SE
+latency core_clk register 8 40.00 41.00 44.00 45.00
+period core_clk 714.00
+"""
+
+
+def test_figures_parser_reads_data_slew(tmp_path):
+    sys.path.insert(0, str(CHECKS))
+    import clock_tree
+    path = tmp_path / "figures.txt"
+    path.write_text(FIGURES)
+    figures = clock_tree.read_figures(path)
+    assert figures["data_worst"] == ["35.10", "u_flop_1/QN"]
+    assert figures["periods"] == {"core_clk": 714.0}
+
+
+@pytest.mark.parametrize("change", [("data_over 0", "data_over 0 12"), ("data_worst 35.10", "data_worst none"),
+                                    ("data_pins 30\n", "data_pin 30\n"), ("data_over 0\n", ""),
+                                    ("data_over 0", "data_over 0.5")])
+def test_figures_parser_fails_on_unparsed_or_missing_line(tmp_path, change):
+    sys.path.insert(0, str(CHECKS))
+    import clock_tree
+    path = tmp_path / "figures.txt"
+    path.write_text(FIGURES.replace(*change))
+    with pytest.raises(clock_tree.CannotRun):
+        clock_tree.read_figures(path)
 
 
 def made_up_arrivals(west_arrival):

@@ -8,6 +8,7 @@ from common import (CannotRun, default_platform, platform_lefs, read_components,
                     run_check, verdict)
 
 CLOCK_PORTS = ("clk", "reg_clk")
+CLOCK_NAMES = {"clk": "core_clk", "reg_clk": "reg_clk"}
 TRUNK_LAYERS = ("M6", "M7")
 LAYERS = tuple(f"M{level}" for level in range(1, 10))
 CLOCK_GATE_PREFIX = "ICG"
@@ -142,6 +143,32 @@ def main():
               + f" {sum(row.values()):10.1f}")
     print(f"(wire length in um; vias are not counted; {access_total:.1f} um of trunk wire off M6/M7 lies within "
           f"{PIN_ACCESS_UM:g} um of the cells it connects and counts as pin access)")
+
+    # Length by clock, each traced from its own port
+    print(f"{'clock':8s} {'class':6s} {'nets':>6s} " + " ".join(f"{layer:>9s}" for layer in LAYERS)
+          + f" {'total':>10s}")
+    owners = defaultdict(list)
+    for port in CLOCK_PORTS:
+        clock = CLOCK_NAMES[port]
+        try:
+            own = trace_clock_nets(components, nets, (port,))
+        except CannotRun:
+            print(f"{clock:8s} no net reaches port {port}")
+            continue
+        for name in own:
+            owners[name].append(clock)
+        for kind in ("trunk", "leaf"):
+            names = [name for name, net_kind in own.items() if net_kind == kind]
+            row = defaultdict(float)
+            for name in names:
+                for layer, length in nets[name]["wires"].items():
+                    row[layer] += length / units
+            print(f"{clock:8s} {kind:6s} {len(names):6d} " + " ".join(f"{row.get(layer, 0.0):9.1f}" for layer in LAYERS)
+                  + f" {sum(row.values()):10.1f}")
+    shared = sorted(name for name, clocks in owners.items() if len(clocks) > 1)
+    if shared:
+        print(f"{len(shared)} clock nets are reached from both ports and counted under each clock, first {shared[0]}")
+
     misplaced.sort(reverse=True)
     for routing, name, wires in misplaced[:arguments.top]:
         layers = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(wires.items()))

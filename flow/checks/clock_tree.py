@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock tree figures of a rre layout, the long-life clock slew limit at the slow corner and port register skew."""
+"""Clock tree figures of a rre layout, the long-life transition limits at the slow corner and port register skew."""
 
 import argparse
 import re
@@ -18,14 +18,30 @@ PORT_WINDOW_SHARE = 0.05
 
 PortRegister = namedtuple("PortRegister", "distance offset pin clock arrival sides")
 
+# Words after the key on each line of the figures file
+FIGURE_WORDS = {"parasitics": 1, "utilization": 1, "clock_pins": 1, "slew_worst": 2, "slew_over": 1, "data_pins": 1,
+                "data_worst": 2, "data_over": 1, "data_untimed": 2, "latency": 7, "period": 2}
+COUNT_FIGURES = {"clock_pins", "slew_over", "data_pins", "data_over", "data_untimed"}
+
+
+def read_limits(path):
+    with open(need_file(path, "limits file"), "rb") as handle:
+        return tomllib.load(handle)
+
 
 def clock_slew_limit(path):
-    with open(need_file(path, "limits file"), "rb") as handle:
-        limits = tomllib.load(handle)
     try:
-        return float(limits["limits"]["clock_slew_ps"])
+        return float(read_limits(path)["limits"]["clock_slew_ps"])
     except KeyError:
         raise CannotRun(f"{path} has no clock_slew_ps")
+
+
+def data_slew_limit(path):
+    """Data transition limit in ps, from the timing table's max_slew_ns."""
+    try:
+        return 1000.0 * float(read_limits(path)["timing"]["max_slew_ns"])
+    except KeyError:
+        raise CannotRun(f"{path} has no max_slew_ns in [timing]")
 
 
 def has_routed_wire(def_path):
@@ -48,14 +64,27 @@ def read_figures(path):
         words = line.split()
         if not words:
             continue
-        if words[0] == "latency":
-            clock, kind, count = words[1], words[2], int(words[3])
-            early_min, early_max, late_min, late_max = (float(value) for value in words[4:8])
-            figures["latency"].append((clock, kind, count, early_min, early_max, late_min, late_max))
-        elif words[0] == "period":
-            figures.setdefault("periods", {})[words[1]] = float(words[2])
-        else:
-            figures[words[0]] = words[1:]
+        try:
+            if FIGURE_WORDS.get(words[0]) != len(words) - 1:
+                raise ValueError
+            if words[0] == "latency":
+                clock, kind, count = words[1], words[2], int(words[3])
+                early_min, early_max, late_min, late_max = (float(value) for value in words[4:8])
+                figures["latency"].append((clock, kind, count, early_min, early_max, late_min, late_max))
+            elif words[0] == "period":
+                figures.setdefault("periods", {})[words[1]] = float(words[2])
+            elif words[0] in COUNT_FIGURES:
+                int(words[1])
+                figures[words[0]] = words[1:]
+            else:
+                if words[0] != "parasitics":
+                    float(words[1])
+                figures[words[0]] = words[1:]
+        except ValueError:
+            raise CannotRun(f"{path}: unparsed line: {line}")
+    missing = [key for key in FIGURE_WORDS if key not in ("latency", "period") and key not in figures]
+    if missing:
+        raise CannotRun(f"{path} has no {', '.join(missing)}")
     return figures
 
 
@@ -150,6 +179,7 @@ def main():
     arguments = parser.parse_args()
 
     limit_ps = clock_slew_limit(arguments.limits)
+    data_limit_ps = data_slew_limit(arguments.limits)
     def_path = need_file(arguments.def_path, "DEF").resolve()
     need_file(arguments.sdc, "SDC")
     parasitics = arguments.parasitics
@@ -180,6 +210,7 @@ def main():
             "PARASITICS": parasitics,
             "SPEF_FILE": str(need_file(spef_files[role], "SPEF").resolve()) if parasitics == "spef" else "",
             "CLOCK_SLEW_PS": str(limit_ps),
+            "DATA_SLEW_PS": str(data_limit_ps),
             "OUT_FIGURES": str(figures_path),
             "OUT_SKEW": str(skew_path),
             "OUT_ARRIVALS": str(arrivals_path),
@@ -207,6 +238,10 @@ def main():
         worst, pin = float(figures["slew_worst"][0]), figures["slew_worst"][1]
         print(f"{role:5s} worst clock pin slew {worst:.1f} ps at {pin}, {figures['slew_over'][0]} of "
               f"{figures['clock_pins'][0]} clock pins over {limit_ps:g} ps")
+        worst, pin = float(figures["data_worst"][0]), figures["data_worst"][1]
+        print(f"{role:5s} worst data pin slew {worst:.1f} ps at {pin}, {figures['data_over'][0]} of "
+              f"{figures['data_pins'][0]} data pins over {data_limit_ps:g} ps, {figures['data_untimed'][0]} "
+              f"with no transition (first {figures['data_untimed'][1]})")
 
     # Port registers
     print(f"port registers: late arrival in ps; distance of the worst from the mean of every flop of the clock, "
@@ -243,6 +278,10 @@ def main():
     pin = figures["slew_worst"][1]
     if float(figures["clock_pins"][0]) == 0 or worst <= 0.0:
         raise CannotRun("no clock pin slew was measured")
+    data_worst = float(figures["data_worst"][0])
+    data_over = int(figures["data_over"][0])
+    if int(figures["data_pins"][0]) == 0 or data_worst <= 0.0:
+        raise CannotRun("no data pin slew was measured")
     registers = [entry for entry in figures["latency"] if entry[1] == "register"]
     if all(entry[6] <= 0.0 for entry in registers):
         raise CannotRun("the clocks reach the registers with no insertion delay, so no tree was timed")
@@ -268,10 +307,12 @@ def main():
         else:
             port_texts.append(f"{tag} 0 of {len(ranked)} over, worst {ranked[0].offset:+.1f} ps")
     figure = (f"worst clock pin slew {worst:.1f} ps at {pin} (SS aged, limit {limit_ps:g}), "
-              f"{figures['slew_over'][0]} pins over; insertion {insertion}; setup skew {skew_text}; "
+              f"{figures['slew_over'][0]} pins over; worst data pin slew {data_worst:.1f} ps at "
+              f"{figures['data_worst'][1]} (limit {data_limit_ps:g}), {data_over} pins over; "
+              f"insertion {insertion}; setup skew {skew_text}; "
               f"port registers {', '.join(port_texts)}; "
               f"utilization {float(figures['utilization'][0]):.1f}%; {parasitics} parasitics")
-    return verdict("clock_tree", worst <= limit_ps and ports_passed, figure)
+    return verdict("clock_tree", worst <= limit_ps and data_over == 0 and ports_passed, figure)
 
 
 if __name__ == "__main__":

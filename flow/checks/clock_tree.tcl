@@ -1,5 +1,5 @@
-# Clock tree figures of a layout at one corner role: skew, insertion delay, clock pin slew, utilization,
-# port registers
+# Clock tree figures of a layout at one corner role: skew, insertion delay, clock and data pin slew,
+# utilization, port registers
 
 set platform $::env(PLATFORM_DIR)
 set tag $::env(CORNER_TAG)
@@ -95,6 +95,56 @@ foreach net [sta::find_all_clk_nets] {
 puts $figures [format "clock_pins %d" $slew_count]
 puts $figures [format "slew_worst %.2f %s" $slew_worst $slew_pin]
 puts $figures [format "slew_over %d" $slew_over]
+
+# Data pin slew
+# Every cell pin off the clock nets counts, inputs and outputs, and so do the output ports. The timer's own calls
+# stand in for get_pins and get_property, whose argument handling is most of the time on half a million pins.
+# Pins held constant by case analysis or left open have no transition and are counted apart.
+set clock_pins [dict create]
+foreach net [sta::find_all_clk_nets] {
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    dict set clock_pins $pin 1
+  }
+}
+set data_count 0
+set data_worst 0.0
+set data_pin none
+set data_limit $::env(DATA_SLEW_PS)
+set data_over 0
+set untimed_count 0
+set untimed_pin none
+set data_pins [sta::find_pins_hier_matching * 0 0]
+foreach port [all_outputs] {
+  lappend data_pins [sta::get_port_pin $port]
+}
+foreach pin $data_pins {
+  if {[dict exists $clock_pins $pin]} {
+    continue
+  }
+  set slew [sta::pin_property $pin slew_max]
+  if {$slew eq "" || $slew == 0.0} {
+    if {$untimed_count == 0} {
+      set untimed_pin [get_full_name $pin]
+    }
+    incr untimed_count
+    continue
+  }
+  incr data_count
+  if {$slew > $data_limit} {
+    incr data_over
+  }
+  if {$slew > $data_worst} {
+    set data_worst $slew
+    set data_pin $pin
+  }
+}
+if {$data_pin ne "none"} {
+  set data_pin [get_full_name $data_pin]
+}
+puts $figures [format "data_pins %d" $data_count]
+puts $figures [format "data_worst %.2f %s" $data_worst $data_pin]
+puts $figures [format "data_over %d" $data_over]
+puts $figures [format "data_untimed %d %s" $untimed_count $untimed_pin]
 
 # Insertion delay at register and macro clock pins, late and early arrival, by clock
 foreach clock [all_clocks] {
