@@ -185,13 +185,38 @@ proc detour {x1 y1 x2 y2 boxes} {
   return $best
 }
 
+# Clock source of a net: the clock port, through buffers, inverters and clock gates, with each gate's enables.
+# Two leaves with the same source carry the same clock, gated alike.
+proc clock_source {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return "port [[lindex [$net getBTerms] 0] getName]"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      return [clock_source [[$inst findITerm A] getNet]]
+    } elseif {[string match INV* $master]} {
+      return "inverted [clock_source [[$inst findITerm A] getNet]]"
+    } elseif {[string match ICG* $master]} {
+      return "gate [[[$inst findITerm ENA] getNet] getName] [[[$inst findITerm SE] getNet] getName]\
+              [clock_source [[$inst findITerm CLK] getNet]]"
+    }
+    return "cell [$inst getName]"
+  }
+  return none
+}
+
 # Leaves across macros
 # Macros block M1 to M4, and leaf nets keep below M6, so a leaf net cannot cross a macro from east to west.
 # The tree builder does not know that, and a leaf whose registers lay on both sides of a macro was routed
 # 70 um round it, at 63 ps of slew. Each register or clock gate that a macro cuts off from its leaf driver
-# moves to the nearest leaf on its own side whose sinks arrive within 8 ps of its old leaf's. Behind a clock
-# gate, that leaf must come from a copy of the same gate, with the same enables. Sinks with no such leaf
-# get a repeater among them, which takes the detour on its one input.
+# moves to the nearest leaf on its own side with the same clock source, gates and enables included, whose
+# sinks arrive within 8 ps of its old leaf's. Sinks with no such leaf get a copy of their leaf buffer, or a
+# repeater behind a clock gate.
 proc reconnect_across_macros {block stage} {
   set macro_boxes [list]
   foreach inst [$block getInsts] {
@@ -221,10 +246,8 @@ proc reconnect_across_macros {block stage} {
     }
     set master [[$driver getMaster] getName]
     if {[string match BUF* $master]} {
-      set kind buffer
       set output Y
     } elseif {[string match ICG* $master]} {
-      set kind "gate [[$driver findITerm ENA] getNet] [[$driver findITerm SE] getNet]"
       set output GCLK
       set sinks [lmap iterm $sinks {
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -235,6 +258,7 @@ proc reconnect_across_macros {block stage} {
     } else {
       continue
     }
+    set kind [clock_source $net]
     lassign [[$driver findITerm $output] getAvgXY] found x y
     lappend leaf_drivers [list $net $x $y [leaf_arrival $net] $sinks $kind]
   }
@@ -272,14 +296,47 @@ proc reconnect_across_macros {block stage} {
       }
     }
   }
+  # A copy of the leaf buffer among the cut-off sinks, on the buffer's own input. That net drives only
+  # buffers, so it is a trunk net and may cross the macro on M6 and M7, and the copy arrives with the
+  # buffer.
   dict for {name pins} $cut_off {
-    set middle_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins] / 1000.0}]
-    set middle_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 3}]] / [llength $pins] / 1000.0}]
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 3}]] / [llength $pins]}]
     regsub -all {[^A-Za-z0-9_]} $name _ label
-    insert_buffer -load_pins [get_pins [lmap pin $pins {format %s/%s [[lindex $pin 0] getName] [lindex $pin 1]}]] \
-      -buffer_cell BUFx6f_ASAP7_75t_L -location [list $middle_x $middle_y] \
-      -buffer_name ${label}_${stage}_repeater -net_name ${label}_${stage}
-    [[[lindex $pins 0 0] findITerm [lindex $pins 0 1]] getNet] setSigType CLOCK
+
+    # The equivalence check pairs clock gates by name and leaves a copy unpaired, so behind a gate the
+    # cut-off registers get a repeater on the gate's output instead.
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      insert_buffer -load_pins [get_pins [lmap pin $pins {format %s/%s [[lindex $pin 0] getName] [lindex $pin 1]}]] \
+        -buffer_cell BUFx6f_ASAP7_75t_L -location [list [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]] \
+        -buffer_name ${label}_${stage}_repeater -net_name ${label}_${stage}
+      [[[lindex $pins 0 0] findITerm [lindex $pins 0 1]] getNet] setSigType CLOCK
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "${label}_${stage}_copy"]
+    $copy setLocation $middle_x $middle_y
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${label}_${stage}_copy"]
+    $output setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $output
+      }
+    }
+    foreach pin $pins {
+      set iterm [[lindex $pin 0] findITerm [lindex $pin 1]]
+      $iterm disconnect
+      $iterm connect $output
+    }
   }
   return [list $moved [dict size $cut_off]]
 }

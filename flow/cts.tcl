@@ -275,8 +275,8 @@ close $macro_report
 
 # Leaves across macros
 estimate_parasitics -placement
-lassign [reconnect_across_macros $block tree] moved repeaters
-puts "Clock: $moved registers and clock gates moved off leaves across macros, $repeaters repeaters"
+lassign [reconnect_across_macros $block tree] moved copies
+puts "Clock: $moved registers and clock gates moved off leaves across macros, $copies leaf drivers copied or repeated"
 estimate_parasitics -placement
 
 # Clock drivers
