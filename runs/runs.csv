@@ -7,3 +7,5 @@ route-2,7f541d0,final,1.7,0,5.8,329,0,131978,20478,extracted; setup +6.7 ps in t
 signoff-3,7f541d0,sign-off,-1.3,-1.3,8.2,,0,131973,20225,whole run: fails setup (1 endpoint) and port skew (4 registers); IR 1.69%; power 72.1 mW; mutants 96.7% / 100%
 closure-1,e609eca,final,0.8,0,6.8,283,0,129326,20266,flow's figures on extracted wires; port leaves of their own; leaf clock nets on M4/M5; hold under the fast derates; via resistance in extraction; 5335 hold buffers; SLVT 16.3%
 q8,e609eca,sign-off (slack and electrical),7.4,0,7.9,,,,,signoff --only slack clocks electrical on closure-1: slack and electrical pass; clocks not read (stopped during the audits)
+signoff-4,3a8ef40,sign-off (stopped),,,,,,,,whole run stopped after 30 minutes: gatesim fails 10 of 20 runs (registers moved between gated and free clock leaves); lock design bench coverage mutants crossings size placement structure grid passed
+closure-2,2b63239,final,0.8,0,3.6,,0,,,flow's figures; sinks cut off by a macro move only within their clock source (55) or get a copy of their leaf buffer (18); final netlist proved equal to the RTL
