@@ -323,7 +323,7 @@ proc reconnect_across_macros {block stage} {
     set copy [odb::dbInst_create $block [$driver getMaster] "${label}_${stage}_copy"]
     $copy setLocation $middle_x $middle_y
     $copy setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "${label}_${stage}_copy"]
+    set output [odb::dbNet_create $block "${label}_${stage}_copy_clk"]
     $output setSigType CLOCK
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
