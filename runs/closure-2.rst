@@ -38,4 +38,7 @@ transition over its limit                0                       0
 equivalence with the RTL                 not run                 proved (eqcheck, scan_en at 0)
 =======================================  ======================  ======================
 
-The whole run of the closure-2 layout is signoff-5.
+The first whole run of this layout, signoff-5 (commit 2b63239), ended its netlist checks (rtl, structure,
+crossings, equiv) in ERROR in its first minute and was stopped: each copied leaf buffer and its output net
+had the same name, which the sign-off command's netlist reader refuses. The net is now named apart (commit
+f041a50), which changes no wire or cell. signoff-6 is the whole run of that commit.

@@ -9,3 +9,4 @@ closure-1,e609eca,final,0.8,0,6.8,283,0,129326,20266,flow's figures on extracted
 q8,e609eca,sign-off (slack and electrical),7.4,0,7.9,,,,,signoff --only slack clocks electrical on closure-1: slack and electrical pass; clocks not read (stopped during the audits)
 signoff-4,3a8ef40,sign-off (stopped),,,,,,,,whole run stopped after 30 minutes: gatesim fails 10 of 20 runs (registers moved between gated and free clock leaves); lock design bench coverage mutants crossings size placement structure grid passed
 closure-2,2b63239,final,0.8,0,3.6,,0,,,flow's figures; sinks cut off by a macro move only within their clock source (55) or get a copy of their leaf buffer (18); final netlist proved equal to the RTL
+signoff-5,2b63239,sign-off (stopped),,,,,,,,stopped in its first minute: rtl structure crossings equiv in ERROR because a copied leaf buffer and its net shared one name
