@@ -243,8 +243,10 @@ Clocks, resets and test
 north centre on M7. The ``core_clk`` trunk, from the root down to the last buffer level, runs on M6 and M7, and
 the leaf nets use the lower layers. The macro clock pins are fed about 40 ps ahead of the flops, and their
 clocks are not gated, because no ICG drives a macro's 25 fF clock pin within 50 ps. The macros are idled by their
-enable pins. Port registers are not gated either, so they all share one clock path and stay within the port skew
-window. Every group of 16 or more flops with a common load enable is clocked through an ``rre_clock_gate``
+enable pins. The registers that take or drive the data ports are not gated either. They hang on leaf buffers of
+their own, which the tree builder balances against the rest of the tree, so they stay within the port skew window
+around the mean arrival. A few gated registers also lie on port paths, namely the ends of the scan chains and
+registers loaded under ``cq_ready`` or ``hw_credit``, and they follow their gate. Every group of 16 or more flops with a common load enable is clocked through an ``rre_clock_gate``
 (ICGx2), with ``scan_en`` as the test enable.
 
 Every crossing between the two domains is a two-flop synchronizer (``rre_sync``), data held stable under a
