@@ -82,7 +82,7 @@ check_clock_tree: | $(RRE_CHECKS)
 	  --longlife-dir $(RRE_BUILD)/longlife --work $(RRE_CHECKS)/clock_tree --threads $(RRE_CHECK_THREADS) \
 	  | tee $(RRE_CHECKS)/clock_tree.rpt
 
-flow_gate: | $(RRE_CHECKS)
+flow_gate: $(RRE_BUILD)/$(RRE_GATE_LAYOUT_$(RRE_GATE_STAGE)).odb | $(RRE_CHECKS)
 	$(RRE_CHECK_RUN) $(RRE_CHECK_ENV) $(PYTHON) flow/checks/flow_gate.py \
 	  --def $(RRE_BUILD)/$(RRE_GATE_LAYOUT_$(RRE_GATE_STAGE)).def \
 	  --figures $(RRE_BUILD)/reports/$(RRE_GATE_STAGE)_figures.rpt \
