@@ -37,7 +37,11 @@ model:
 
 # Continuous integration: tests, bench and mutants, the flow through detailed
 # routing with its gate, the early sign-off and the equivalence proof
-ci: test verify place check_floorplan early route flow_gate equiv
+# Two jobs run side by side: the bench and the early sign-off beside the layout stages, and the flow gate
+# beside the ECO and final stages that the equivalence proof needs.
+CI_STEPS := test verify place check_floorplan early route flow_gate equiv
+ci:
+	$(MAKE) -j 2 $(CI_STEPS)
 
 # README layout picture
 # doc/images/rre_layout.png is a generated file, committed for the README. flow/image_units.py draws it
