@@ -80,6 +80,32 @@ foreach inst $port_registers {
   lassign [$inst getLocation] x y
   dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [list [expr {$x + $y}] $inst]
 }
+
+# A bin of fewer than six registers joins its nearest bin. The tree builder put a buffer of its own ahead of a
+# leaf of two registers, which came out 36 ps late of the mean once routed.
+set small [list]
+dict for {key members} $bins {
+  if {[llength $members] < 6} {
+    lappend small $key
+  }
+}
+foreach key $small {
+  set members [dict get $bins $key]
+  dict unset bins $key
+  lassign $key column row
+  set nearest ""
+  set best 1e9
+  dict for {other other_members} $bins {
+    lassign $other other_column other_row
+    set distance [expr {abs($other_column - $column) + abs($other_row - $row)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $other
+    }
+  }
+  dict set bins $nearest [concat [dict get $bins $nearest] $members]
+}
+
 set leaves [list]
 set leaf_count 0
 dict for {key members} $bins {
