@@ -10,3 +10,4 @@ q8,e609eca,sign-off (slack and electrical),7.4,0,7.9,,,,,signoff --only slack cl
 signoff-4,3a8ef40,sign-off (stopped),,,,,,,,whole run stopped after 30 minutes: gatesim fails 10 of 20 runs (registers moved between gated and free clock leaves); lock design bench coverage mutants crossings size placement structure grid passed
 closure-2,2b63239,final,0.8,0,3.6,,0,,,flow's figures; sinks cut off by a macro move only within their clock source (55) or get a copy of their leaf buffer (18); final netlist proved equal to the RTL
 signoff-5,2b63239,sign-off (stopped),,,,,,,,stopped in its first minute: rtl structure crossings equiv in ERROR because a copied leaf buffer and its net shared one name
+signoff-6,f041a50,sign-off,4.7,0,7.7,,0,128828,19892,whole run with --record: fails port skew by 0.6 ps (2 of 1381 registers on a two-register port leaf) and the record row left pending; IR 1.72%; power 73.2 mW; mutants 96.7% / 100%
