@@ -13,7 +13,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 5 [all_outputs]
 
 # Long-life set-up
-# The derates and transition limits come from a file that constraints/longlife.py derives from the kit at build
+# The derates and transition limits come from a file that the long-life set-up script derives from the kit at build
 # time, one per corner role. A session without a role (synthesis, or layout with both corners loaded) takes the
 # set that holds slow late derates and fast early ones.
 set longlife_role all
