@@ -8,27 +8,50 @@ it from the west, the PCIe write engine takes host writes and completions on the
 reach it on the north. What is seen at the ports and registers is specified in the interface document. This page
 gives what the top owner needs to place, connect, time and power the block.
 
-The figures below come from the current layout, described in run records route-2 and clock-2.
+The figures below come from the whole sign-off run signoff-6, on the layout of commit f041a50, and from the
+project's own checks on that layout. The hand-off note gives them in full, with the report lines behind them.
 
 Views
 -----
 
-``make handoff`` builds every view from the checkout, running the flow from synthesis as far as needed. The
-Liberty views are written one corner per session, because a session with several corners loaded gives every
-view the slow corner's clock-to-output times.
+``make handoff`` builds every view from the checkout, running the flow from synthesis as far as needed, and
+reads each view back once it is written. The Liberty views are written one corner per session, because a session
+with several corners loaded gives every view the slow corner's clock-to-output times. They are timed with the
+functional constraints.
 
-==========  ===================================  =====================================================
-View        File                                 Contents
-==========  ===================================  =====================================================
-GDS         ``build/rre/final.gds``              routed block merged with the kit's cell layouts
-LEF         ``build/rre/views/rre.lef``          abstract with pins, M9 supply straps and obstructions
-Liberty SS  ``build/rre/views/rre_slow.lib``     0.63 V, 100 C, with the long-life aging derates
-Liberty TT  ``build/rre/views/rre_typical.lib``  0.70 V, 25 C
-Liberty FF  ``build/rre/views/rre_fast.lib``     0.77 V, 0 C, unaged, for hold
-Netlist     ``build/rre/views/rre.v``            final netlist without tap and filler cells
-SPEF        ``build/rre/views/rre.spef``         parasitics of the final layout, one extraction model
-SDC         ``build/rre/views/rre_func.sdc``     functional constraints as timed, clocks propagated
-==========  ===================================  =====================================================
+===========  ===================================  =====================================================
+View         File                                 Contents
+===========  ===================================  =====================================================
+GDS          ``build/rre/final.gds``              routed block merged with the kit's cell layouts
+LEF          ``build/rre/views/rre.lef``          abstract with pins, M9 supply straps and obstructions
+Liberty SS   ``build/rre/views/rre_slow.lib``     0.63 V, 100 C, with the long-life aging derates
+Liberty TT   ``build/rre/views/rre_typical.lib``  0.70 V, 25 C
+Liberty FF   ``build/rre/views/rre_fast.lib``     0.77 V, 0 C, unaged, for hold
+Netlist      ``build/rre/views/rre.v``            final netlist without tap and filler cells
+SPEF         ``build/rre/views/rre.spef``         parasitics of the final layout, one extraction model
+SDC func     ``build/rre/views/rre_func.sdc``     functional mode, both clocks at speed
+SDC shift    ``build/rre/views/rre_shift.sdc``    scan shift, both clocks at 10 ns
+SDC capture  ``build/rre/views/rre_capture.sdc``  scan capture at speed
+===========  ===================================  =====================================================
+
+Each SDC reads on its own with the netlist. It is written flat from the project's constraints of its mode, with
+their comments, and propagates the clocks through the block's trees. The port budgets name the clock pin of the
+reference register (section Port budgets) with ``-reference_pin``, where the block's own constraints find that
+register with a helper of the sign-off command. Driving cells, loads and corner derates belong to the top's nets
+and corners, so they are left out. The Liberty views leave out exceptions given with ``-through`` or ``-to``, so a
+few paths may read tighter than in the block's own timing.
+
+The views pick their reference registers in the layout session, as the registers nearest the mean arrival at the
+slow corner. For the layout of signoff-6 they name
+``g_engine[3].u_engine.u_header_queue.g_entry[0].entry_data[22]`` on ``core_clk`` and
+``u_reg_port.staged_generation[4]`` on ``reg_clk``, where signoff-6 chose the registers of section Clocks. The
+project's clock tree check reads each pair within 1.5 ps of each other at SS aged. The views of that layout,
+built by ``make handoff`` with the comment fix of commit c960889, passed every read-back check.
+
+Note that OpenSTA passes no rising edge through a clock gate whose test enable (SE) is held at 1, and leaves the
+registers behind the gate unclocked and untimed. The shift SDC holds ``scan_en`` at 1, so a top that times it in
+OpenSTA must release the gates' SE pins (``set_case_analysis 0`` on them), which times those registers as behind
+an open gate. The view check does the same.
 
 The SRAM macros are the kit's abstract memories (``fakeram_256x128`` and ``fakeregfile_64x64``). The kit ships
 no layout for them, so they are empty cells in the GDS, and their timing comes from a typical-only view derated
@@ -71,7 +94,11 @@ points every 2 um along the M9 straps under each pad (``signoff/rre.power.toml``
 on the block with VSS offset by half a pitch, is our assumption. The top's real bump map must replace it, and the
 IR drop must then be run again.
 
-The specification estimates about 91 mW per instance at TT (about 60 mW of cells and 31.2 mW of macros).
+With this pattern signoff-6 measured a static IR drop of 1.3447% (9.41 mV) on VDD and 1.7206% (12 mV) on VSS, at
+73.17 mW of power in the workload (func mode, TT), against the specification's estimate of about 91 mW. A top with
+a grid of its own must leave the block at least these drops, so its own grid may drop at most 1.1553% on VDD and
+0.7794% on VSS up to the block's straps. The figures are estimates, because the macros count with the
+specification's fixed power.
 
 Clocks
 ------
@@ -80,39 +107,60 @@ The two clocks are asynchronous, and every crossing between them is inside the b
 its reset is held.
 
 =========  ===========  ================  ======================  =====================  ============
-Clock      Port         Period            Registers, SS aged      Registers, FF          Sinks
+Clock      Port         Period            Reference, SS aged      Reference, FF          Sinks
 =========  ===========  ================  ======================  =====================  ============
-core_clk   ``clk``      714 ps, 10 ns in  344 to 438 ps           172 to 222 ps          24,845 flops
+core_clk   ``clk``      714 ps, 10 ns in  0.342361 ns             0.204932 ns            24,845 flops
                         scan shift                                                       21 macros
-reg_clk    ``reg_clk``  5 ns, 10 ns in    187 to 190 ps           89 to 94 ps            613 flops
+reg_clk    ``reg_clk``  5 ns, 10 ns in    0.170306 ns             0.099558 ns            613 flops
                         scan shift
 =========  ===========  ================  ======================  =====================  ============
 
-The insertion delays are from the pin to the register clock pins, late arrivals at SS with the aging derate and
-early arrivals at FF, on the final parasitics. The macros are clocked about 40 ps ahead of the registers at FF
-on purpose, because their inputs need more hold than a flop gives. The Liberty views carry the insertion delay
-as clock tree path arcs, so the top's timing takes it from there.
+The reference arrival is the clock arrival at the register nearest the mean arrival of the clock's registers,
+as signoff-6 found it on its own parasitics. The hand-off note names those registers. The project's clock tree
+check puts the register clock pins of ``core_clk`` at 353.9 to 445.4 ps at SS aged and 199.6 to 260.4 ps at FF,
+and those of ``reg_clk`` at 186.7 to 190.6 ps and 104.0 to 108.5 ps. Its arrivals at SS aged run 35 to 38 ps
+later than sign-off's on the same pins. The macros are clocked ahead of the registers on purpose (263.5 to
+361.2 ps at SS aged, 155.5 to 207.4 ps at FF), because their inputs need more hold than a flop gives.
+
+The Liberty views carry the insertion delay as clock tree path arcs. Their read-back check finds 396.2 ps from
+``clk`` to the ``in_credit`` register in the slow view and 247.9 ps in the fast one, about 54 ps and 43 ps more
+than the reference arrivals in the table. The top should therefore balance its tree to the reference arrivals,
+not to the Liberty insertion (section Port budgets).
 
 Port budgets
 ------------
 
-Every port is registered at the pins by an ungated flop, and every output comes straight from a flop. The budgets
-are the specification's and count from the mean clock arrival over the registers of the block, which sign-off
-measures and checks. Because of that reference, the clock of the parser and of the write engine must arrive in
-step with the mean register arrival inside the block, about 390 ps after ``clk`` at SS aged.
+Every data port is registered at the pins, and every output comes straight from a flop. The budgets are the
+specification's and count from the clock arrival at the reference register of each clock (section Clocks).
+Because of that reference, the clock of the parser and of the write engine must reach their interface registers
+in step with it, 0.342361 ns after the edge at ``clk`` at SS aged and 0.204932 ns at FF in signoff-6. A parser
+clocked earlier costs hold at the block's inputs, and a write engine clocked earlier loses the difference from
+its 360 ps.
+
+The registers of the data ports on ``core_clk`` are not clock gated and sit on port leaves of their own, at most
+16 to a leaf buffer, grouped by place. These leaf buffers are put on the clock net before the tree is built, so
+the tree builder balances each leaf, with the delay behind its buffer, against the rest of the tree within its
+skew limit. In the layout of signoff-6 the tree stage put 1,325 registers on 100 port leaves. A further 56
+clock-gated registers are also on port paths (the ends of the scan chains, and registers on the paths from
+``cq_ready`` and ``hw_credit``), and they follow their gates.
 
 =======================================  =======  ==================================================
 Ports                                    Budget   Meaning
 =======================================  =======  ==================================================
-``in_*``, ``hw_credit``, ``cq_ready``    320 ps   an input arrives at most 320 ps after the mean edge
+``in_*``, ``hw_credit``, ``cq_ready``    320 ps   an input arrives at most 320 ps after the reference edge
 ``in_credit``, ``hw_*``, ``cq_*``        360 ps   the top keeps 360 ps of the cycle for its own path
 ``reg_*``                                2.5 ns   in and out, on ``reg_clk``
 ``scan_*``                               30%      of the chain's clock, in and out
 =======================================  =======  ==================================================
 
-Hold is met inside the block with a minimum input delay of 0, and no output changes before the mean edge. Sign-off
-requires every port register to be clocked within 5% of the period of the mean arrival, 35.7 ps at 714 ps, which
-is why none of them is clock gated.
+Hold is met inside the block with a minimum input delay of 0, and no output changes before the reference edge.
+Sign-off requires every register on a port path to be clocked within 5% of the period of the mean arrival, 35.7 ps
+at 714 ps and 250 ps on ``reg_clk``. signoff-6 misses it at SS aged in func and capture. There
+``u_completion_queue.last_index[0]`` is clocked 0.036304 ns after the mean of 0.3424 ns, and 2 of the 1,381 port
+registers of ``core_clk`` are over. That register hangs on ``port_leaf_2`` near the north edge, which was already
+the latest port leaf at the tree stage, 17.8 ps after the mean on placement estimates (the earliest was 10.8 ps
+before it). At FF the worst port register is 0.019421 ns from the mean, and on ``reg_clk`` 0.0023548 ns at SS
+aged.
 
 Resets
 ------
@@ -129,10 +177,11 @@ link after each reset is given in the interface document, section Resets.
 Scan
 ----
 
-The block has 32 scan chains, stitched by location in the layout: chains 0 to 30 on ``core_clk`` with 801 or 802
-flops each, and chain 31 on ``reg_clk`` with 613 flops. No chain crosses a clock domain. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. The RTL ties ``scan_out`` low, so a top-level simulation on the RTL sees
-zeros there, while the netlist drives it from the chains.
+The block has 32 scan chains, stitched by location in the layout and again in the order of the clock tree. In the
+layout of signoff-6 chains 0 to 30 share the 24,845 flops of ``core_clk`` evenly, 801 or 802 each, and chain 31
+holds the 613 flops of ``reg_clk``. No chain crosses a clock domain. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The RTL ties ``scan_out`` low, so a top-level simulation on the RTL sees zeros there, while the
+netlist drives it from the chains.
 
 =========  =============  ===========  ============================
 Mode       ``scan_mode``  ``scan_en``  Clocks
@@ -145,20 +194,27 @@ capture    1              0            714 ps and 5 ns, at speed
 Every scan flop has only an inverted output, so each stage of a chain inverts, and a chain of N flops passes
 its input inverted when N is odd (the chains of 801 and 613 flops). Buffers and inverter pairs added by repair
 do not change this. The chain order follows the placement and changes with each layout, so pattern generation
-at the top must read it from the final netlist.
+at the top must read it from the final netlist. The project's scan check shifts every chain of that layout with
+zero delays. No capture cycle or pattern generation has been run.
 
 Known limits
 ------------
 
-These are open in the current layout (run record signoff-3):
+These are open after signoff-6, which ended in SIGNOFF FAIL on two items, port-register skew and the record of
+figures:
 
-- Setup at SS aged misses by 1.3 ps on one path, from ``cq_ready`` into the completion port registers.
-- Four west header port registers are clocked 46 ps after the mean arrival of the port registers, beyond the
-  35.7 ps window that the port budgets assume.
-- Leaf clock nets still use M6 and M7 for about 4 mm of their 49 mm of wire. Every trunk net is on M6 and M7.
-- The Liberty views leave out exceptions given with ``-through`` or ``-to``, so a few paths may read tighter
-  than in the block's own timing.
-- Static IR drop rests on the assumed bump pattern above, and the macros on their abstract views.
+- At SS aged in func and capture, ``u_completion_queue.last_index[0]`` is clocked 0.036304 ns after the mean
+  clock arrival of the port registers, against the 0.0357 ns window, and 2 of 1,381 port registers are over
+  (section Port budgets). Every other check of clocks, slack and transitions passed.
+- The record item failed only because the pending list still named it while the run wrote its figures; that
+  row has since been removed.
+- The macros' timing and power rest on their typical-only abstract views, and static IR drop on the assumed bump
+  pattern above, so those figures are estimates.
+- Equivalence was proved with ``scan_en`` at 0 only, without the ``scan_out`` outputs, and against the RTL 5 of
+  80,142 compare points rest on random simulation rather than a proof.
+- DRC ran on 115 of the die's 572 windows. The kit has no LVS deck, so the GDS was traced to the cells' pins
+  without device extraction.
+- Sign-off does not prove the two hold false paths to the synchronizers' first stages, and its crossing check
+  did not search the shift mode.
 
-The block is not signed off. The sign-off command's verdict and its measured figures are recorded in the
-README's table of targets.
+The block is not signed off.
