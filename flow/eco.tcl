@@ -39,9 +39,9 @@ proc net_pins {block} {
 # Repair
 # Only failing ends are repaired, and the router then takes up the nets whose pins were changed or moved.
 # Hold is judged and repaired under the fast corner's own derates, as in the earlier stages.
-# Margins: with sign-off's via resistance and derates, this flow read the same layout 4 to 9 ps worse in
-# setup and about 1 ps worse in hold than sign-off does (run record closure-1), so a layout that meets 0 ps
-# of setup and 2 ps of hold here passes sign-off, and no more is asked.
+# Margins: with sign-off's via resistance and derates, this flow read its layouts 4 to 9 ps worse in setup
+# than sign-off does, and hold within 1 ps either way (run records closure-1 and closure-3). Setup is
+# therefore repaired to 0 ps here, and hold to 2 ps, which covers that 1 ps.
 # Slews keep 5% in hand for the new wires. A clock net that had to detour can come out slower than the
 # tree's estimate, so clock drivers with a pin over 45 ps at SS are sized up first, and those at their
 # largest size get repeaters over 48 ps. The design is extracted again after each round and repaired again
