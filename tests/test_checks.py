@@ -279,10 +279,11 @@ def test_flow_gate_fails_on_slack_drc_and_unrouted_net(tmp_path):
     assert "constraints match nothing, first stale.sdc: [WARNING STA-0349] instance 'u_removed_register'" in output
 
 
-def port_layout(path, delayed_buffers, output_buffer=True):
+def port_layout(path, delayed_buffers, output_buffer=True, late_flop=0):
     """Eight flops on one leaf; in_valid into u_flop_0, u_flop_1 onto hw_valid, scan_in[0] into u_flop_2's scan input.
 
-    The clock of u_flop_0 passes through a chain of extra buffers, so it arrives later than the other flops.
+    The clock of late_flop passes through a chain of extra buffers, so it arrives later than the other flops.
+    scan_en reaches every scan enable and carries a delay, but is held by case analysis as in functional mode.
     hw_valid sits 50 um east of u_flop_1, which drives it through a strong buffer or else from its own output.
     """
     rows = "".join(f"ROW ROW_{row} asap7sc7p5t 0 {270 * row} {'N' if row % 2 == 0 else 'FS'} DO 1000 BY 1 "
@@ -296,10 +297,11 @@ def port_layout(path, delayed_buffers, output_buffer=True):
         components.append("    - u_output BUFx12f_ASAP7_75t_R + PLACED ( 3780 2160 ) N ;")
     chain = ["clock_leaf"] + [f"clock_delay_{index}" for index in range(delayed_buffers)]
     nets = [f"    - clk ( PIN clk ) ( u_driver A ) + USE CLOCK ;",
-            "    - clock_leaf ( u_driver Y ) " + "".join(f"( u_flop_{index} CLK ) " for index in range(1, 8))
-            + ("( u_delay_0 A ) " if delayed_buffers else "( u_flop_0 CLK ) ") + "+ USE CLOCK ;"]
+            "    - clock_leaf ( u_driver Y ) "
+            + "".join(f"( u_flop_{index} CLK ) " for index in range(8) if index != late_flop)
+            + ("( u_delay_0 A ) " if delayed_buffers else f"( u_flop_{late_flop} CLK ) ") + "+ USE CLOCK ;"]
     for index in range(delayed_buffers):
-        load = f"( u_delay_{index + 1} A )" if index + 1 < delayed_buffers else "( u_flop_0 CLK )"
+        load = f"( u_delay_{index + 1} A )" if index + 1 < delayed_buffers else f"( u_flop_{late_flop} CLK )"
         nets.append(f"    - {chain[index + 1]} ( u_delay_{index} Y ) {load} + USE CLOCK ;")
     nets += ["    - in_valid ( PIN in_valid ) ( u_flop_0 D ) ;",
              "    - hw_valid ( PIN hw_valid ) ( u_output Y ) ;" if output_buffer else
@@ -332,6 +334,7 @@ END DESIGN
 """)
     constraints = path.with_suffix(".sdc")
     constraints.write_text((CASES / "tiny_clock.sdc").read_text()
+                           + "set_case_analysis 0 [get_ports scan_en]\n"
                            + "set_input_delay 320 -clock core_clk [get_ports {in_valid scan_in[0] scan_en}]\n"
                            + "set_output_delay 360 -clock core_clk [get_ports hw_valid]\n")
     return path, constraints
@@ -343,9 +346,27 @@ def test_clock_tree_fails_on_late_port_register(tmp_path):
                        "--work", tmp_path / "work")
     assert code == 1, output
     assert "0 pins over" in output
-    assert "port registers SS 1 of 2 over, worst u_flop_0/CLK +" in output
-    assert "ports with a delay west 1 in 0 out, east 0 in 1 out, north 0 in 0 out, south 0 in 0 out" in output
-    assert "u_flop_2" not in output
+    assert "port registers SS 1 of 3 over, worst u_flop_0/CLK +" in output
+    assert "ports with a delay west 1 in 0 out, east 0 in 1 out, north 2 in 0 out, south 0 in 0 out" in output
+    assert "u_flop_3" not in output
+
+
+def test_clock_tree_fails_on_late_scan_input_register(tmp_path):
+    layout, constraints = port_layout(tmp_path / "late_scan.def", delayed_buffers=4, late_flop=2)
+    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
+                       "--work", tmp_path / "work")
+    assert code == 1, output
+    assert "port registers SS 1 of 3 over, worst u_flop_2/CLK +" in output
+    assert "slow  core_clk north       1" in output
+
+
+def test_clock_tree_skips_register_behind_held_scan_enable(tmp_path):
+    layout, constraints = port_layout(tmp_path / "late_enable.def", delayed_buffers=4, late_flop=3)
+    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
+                       "--work", tmp_path / "work")
+    assert code == 0, output
+    assert "port registers SS 0 of 3 over" in output
+    assert "u_flop_3" not in output
 
 
 def test_clock_tree_passes_balanced_port_registers(tmp_path):
@@ -353,7 +374,7 @@ def test_clock_tree_passes_balanced_port_registers(tmp_path):
     code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
                        "--work", tmp_path / "work")
     assert code == 0, output
-    assert "port registers SS 0 of 2 over" in output
+    assert "port registers SS 0 of 3 over" in output
 
 
 def test_clock_tree_fails_on_slow_output_transition(tmp_path):
@@ -363,7 +384,7 @@ def test_clock_tree_fails_on_slow_output_transition(tmp_path):
     assert code == 1, output
     assert "slow  worst data pin slew 118.3 ps at hw_valid, 2 of 20 data pins over 80 ps" in output
     assert "(limit 80), 2 pins over; insertion" in output
-    assert "port registers SS 0 of 2 over" in output
+    assert "port registers SS 0 of 3 over" in output
 
 
 def test_clock_tree_fails_on_data_pins_over_a_made_up_limit(tmp_path):

@@ -300,9 +300,12 @@ def main():
             ports_passed = False
         elif over:
             first = over[0]
+            # Registers on one leaf tie, so the next two over are named as well.
+            following = "".join(f", then {entry.pin} {entry.offset:+.1f} ps" for entry in over[1:3])
             port_texts.append(f"{tag} {len(over)} of {len(ranked)} over, worst {first.pin} {first.offset:+.1f} ps "
                               f"from the {first.clock} mean {first.arrival - first.offset:.1f} ps "
-                              f"(window {PORT_WINDOW_SHARE * results[role][0]['periods'][first.clock]:.1f})")
+                              f"(window {PORT_WINDOW_SHARE * results[role][0]['periods'][first.clock]:.1f})"
+                              f"{following}")
             ports_passed = False
         else:
             port_texts.append(f"{tag} 0 of {len(ranked)} over, worst {ranked[0].offset:+.1f} ps")

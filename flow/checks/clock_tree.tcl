@@ -210,8 +210,8 @@ foreach side {west east north south} {
 }
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
-  # Scan ports carry the shift budget, not a port budget, and clock and reset ports carry no delay.
-  if {![dict exists $delayed $name] || [string match scan_* $name]} {
+  # Clock and reset ports carry no delay. Scan ports keep theirs, because their paths are timed in this mode too.
+  if {![dict exists $delayed $name]} {
     continue
   }
   set bterm [$block findBTerm $name]
@@ -228,8 +228,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 
 # Port registers by side
-# Flops whose D pin an input port reaches through logic alone, or whose output reaches an output port the same
-# way. Scan and clock gate enable pins are not D pins, so the scan paths stay out.
+# Flops whose data or scan input an input port reaches through logic alone, or whose output reaches an output
+# port the same way. The search stops at pins held by case analysis, so a scan enable tied off in this mode
+# adds no register. Clock gates are not flops and stay out.
 foreach side {west east north south} {
   set inputs $side_ports($side,input)
   set outputs $side_ports($side,output)
@@ -237,7 +238,7 @@ foreach side {west east north south} {
   if {$inputs ne {}} {
     foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
       set cell [get_full_name [get_cells -of_objects $pin]]
-      if {[get_property $pin lib_pin_name] eq "D" && [info exists flop_clock($cell)]} {
+      if {[info exists flop_clock($cell)] && $flop_clock($cell) ne [get_full_name $pin]} {
         puts $arrivals "port $side input $flop_clock($cell)"
       }
     }
