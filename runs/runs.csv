@@ -11,3 +11,5 @@ signoff-4,3a8ef40,sign-off (stopped),,,,,,,,whole run stopped after 30 minutes: 
 closure-2,2b63239,final,0.8,0,3.6,,0,,,flow's figures; sinks cut off by a macro move only within their clock source (55) or get a copy of their leaf buffer (18); final netlist proved equal to the RTL
 signoff-5,2b63239,sign-off (stopped),,,,,,,,stopped in its first minute: rtl structure crossings equiv in ERROR because a copied leaf buffer and its net shared one name
 signoff-6,f041a50,sign-off,4.7,0,7.7,,0,128828,19892,whole run with --record: fails port skew by 0.6 ps (2 of 1381 registers on a two-register port leaf) and the record row left pending; IR 1.72%; power 73.2 mW; mutants 96.7% / 100%
+closure-3,e366697,final,2.1,0,5.9,,0,,,flow's figures; port leaves under six registers merged (92 leaves; -8.8 to +7.8 ps at the tree stage); own clock tree check fails on two gated scan-chain heads (+39.7 ps own reading)
+q13,e366697,sign-off (slack clocks electrical),6.2,0,5.0,,,,,signoff --only slack clocks electrical on closure-3: slack and electrical pass
