@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set entry [list [$inst getName] $x $y]
+  # A flop whose clock pin is on the clock port's own net is ungated. Placement has put no buffer on it yet.
+  set ungated [expr {[llength [[[$inst findITerm CLK] getNet] getBTerms]] > 0}]
+  set entry [list [$inst getName] $x $y $ungated]
   switch -- [clock_port [$inst findITerm CLK]] {
     clk { lappend core_flops $entry }
     reg_clk { lappend register_flops $entry }
@@ -63,10 +65,26 @@ puts "Scan: [llength $core_flops] flops on core_clk, [llength $register_flops] o
 # Chain order
 # Each chain takes a vertical strip of the die, runs down its west half and back up its east half, so that
 # both ends lie near the scan pins on the north edge.
+#
+# Chain ends
+# The scan ports carry budgets in the functional mode, so the first and the last flop of a chain are port
+# registers, which must be clocked within the port window of the mean arrival. The tree stage hangs ungated
+# port registers on port leaves of their own, while a gated one follows its clock gate. Each chain therefore
+# begins with the first ungated flop of its order and ends with the last one, which keeps the ends near the
+# north end of the strip. A strip with fewer than two ungated flops, such as one across the engines' entry
+# registers, which are all gated, takes the missing ends from the ungated flops nearest its north corners
+# that no chain ends on, out of the strips beside it. A synchroniser's first stage may end no chain, because
+# its capture is not repeatable, and it opens none either. Database names keep the backslash before each
+# bracket.
+proc end_eligible {entry} {
+  return [expr {[lindex $entry 3] && ![regexp {\.stage\\?\[0\\?\]} [lindex $entry 0]]}]
+}
+
 proc order_chains {flops count} {
   set flops [lsort -integer -index 1 $flops]
   set total [llength $flops]
-  set chains [list]
+  set orders [list]
+  set corners [list]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
@@ -74,21 +92,71 @@ proc order_chains {flops count} {
     set half [expr {[llength $strip] / 2}]
     set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
-    set order [lmap entry [concat $down $up] {lindex $entry 0}]
-
-    # A synchroniser's first stage may not end a chain, because its capture is not repeatable. Database
-    # names keep the backslash before each bracket.
-    set index [expr {[llength $order] - 1}]
-    while {$index >= 0 && [regexp {\.stage\\?\[0\\?\]} [lindex $order $index]]} {
-      incr index -1
-    }
-    if {$index < 0} {
-      error "chain $chain holds only synchroniser first stages"
-    }
-    set closing [lindex $order $index]
-    set order [linsert [lreplace $order $index $index] end $closing]
-    lappend chains $order
+    set xs [lmap entry $strip {lindex $entry 1}]
+    set top [tcl::mathfunc::max {*}[lmap entry $strip {lindex $entry 2}]]
+    lappend orders [concat $down $up]
+    lappend corners [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] $top]
   }
+
+  # Ends inside each strip
+  set heads [lrepeat $count ""]
+  set tails [lrepeat $count ""]
+  set taken [dict create]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set eligible [lmap entry [lindex $orders $chain] {
+      if {[end_eligible $entry]} { set entry } else { continue }
+    }]
+    if {[llength $eligible] >= 2} {
+      lset heads $chain [lindex $eligible 0]
+      lset tails $chain [lindex $eligible end]
+      dict set taken [lindex $eligible 0 0] 1
+      dict set taken [lindex $eligible end 0] 1
+    }
+  }
+
+  # Ends borrowed for strips without two ungated flops
+  set borrowed 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    if {[lindex $heads $chain] ne ""} {
+      continue
+    }
+    lassign [lindex $corners $chain] west east top
+    foreach end {head tail} corner_x [list $west $east] {
+      set best ""
+      set best_distance 0
+      foreach entry $flops {
+        if {![end_eligible $entry] || [dict exists $taken [lindex $entry 0]]} {
+          continue
+        }
+        set distance [expr {abs([lindex $entry 1] - $corner_x) + abs([lindex $entry 2] - $top)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $entry
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "no ungated flop is left to end chain $chain"
+      }
+      dict set taken [lindex $best 0] 1
+      lset ${end}s $chain $best
+      incr borrowed
+    }
+  }
+
+  # Each chain in its order, its ends taken out and put first and last
+  set chains [list]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set head [lindex $heads $chain]
+    set tail [lindex $tails $chain]
+    set order [list]
+    foreach entry [lindex $orders $chain] {
+      if {![dict exists $taken [lindex $entry 0]]} {
+        lappend order [lindex $entry 0]
+      }
+    }
+    lappend chains [concat [list [lindex $head 0]] $order [list [lindex $tail 0]]]
+  }
+  puts "Scan: every chain begins and ends on an ungated flop, $borrowed ends taken from other strips"
   return $chains
 }
 set chains [concat [order_chains $core_flops $core_chains] [order_chains $register_flops 1]]
