@@ -60,7 +60,19 @@ proc hold_clock_layers {block} {
 # of it, each at the middle of its loads. A leaf net whose loads lie on both sides of a macro has to go round
 # it below M6, and a repeater among the far loads gives them a sharp edge again. The repeaters delay their
 # branch, so they are kept for the nets that resizing cannot mend.
-proc size_clock_drivers {block limit repeat_limit} {
+#
+# With trunk_repeaters at 0, trunk nets are resized but get no repeaters. A repeater on a trunk net delays
+# every register below it by a buffer: in the tree stage, whose estimates put the trunk on M5 while it routes
+# on M6 and M7, one repeater pair on a level-3 trunk net took the west port registers 26 ps past the mean
+# arrival on average once routed (record closure-4). The ECO stage, on extracted wires, still repeats a
+# trunk net that is over the limit.
+proc size_clock_drivers {block limit repeat_limit {trunk_repeaters 1}} {
+  set trunk [dict create]
+  if {!$trunk_repeaters} {
+    foreach net [clock_trunk_nets $block] {
+      dict set trunk [$net getName] 1
+    }
+  }
   set next_size [dict create]
   foreach family {{BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
                   {BUFx4 BUFx6f} {BUFx5 BUFx6f} {BUFx10 BUFx12f} {BUFx12 BUFx16f}
@@ -107,6 +119,10 @@ proc size_clock_drivers {block limit repeat_limit} {
     if {$worst <= $repeat_limit} {
       continue
     }
+    if {[dict exists $trunk [$net getName]]} {
+      puts "Clock: trunk net [$net getName] at [format %.1f $worst] ps, driver $master left as it is"
+      continue
+    }
     if {![regexp {^(BUF|ICG)} $master] || [llength $loads] < 2} {
       puts "Clock: [$net getName] at [format %.1f $worst] ps, driver $master left as it is"
       continue
@@ -142,10 +158,28 @@ proc size_clock_drivers {block limit repeat_limit} {
 # Mean late arrival at the register and clock gate clock pins of a net
 proc leaf_arrival {net} {
   set arrivals [list]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+  set nets [list $net]
+  # Where the tree builder has put buffers below a leaf, the registers one level further down count.
+  while {[llength $arrivals] == 0 && [llength $nets] > 0} {
+    set next [list]
+    foreach leaf $nets {
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK"} {
+          lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        } elseif {$pin eq "A" && [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
     }
+    set nets $next
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock net [$net getName] reaches no clock pin"
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }

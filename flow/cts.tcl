@@ -265,30 +265,6 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# Port register leaves as built
-# Each leaf's arrival against the mean arrival of the registers, late at SS
-set total 0.0
-set count 0
-foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock == 1"] {
-  if {[get_property [get_property $pin instance] is_macro]} {
-    continue
-  }
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  incr count
-}
-set mean_arrival [expr {$total / $count}]
-
-set arrivals [lmap leaf $leaves {leaf_arrival [[[lindex $leaf 0] findITerm Y] getNet]}]
-set leaf_report [open $reports/cts_port_leaves.rpt w]
-puts $leaf_report [format "mean register arrival %.1f ps at SS" $mean_arrival]
-foreach leaf $leaves arrival $arrivals {
-  lassign $leaf buffer group x y
-  puts $leaf_report [format "%-14s %2d registers at (%6.1f, %6.1f) um, tap %-28s leaf %+6.1f ps from the mean" \
-                       [$buffer getName] [llength $group] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-                       [[[$buffer findITerm A] getNet] getName] [expr {$arrival - $mean_arrival}]]
-}
-close $leaf_report
-
 set macro_report [open $reports/cts_macro_clocks.rpt w]
 puts $macro_report [format "registers %.1f ps at FF" $register_arrival]
 dict for {pin choice} $chosen {
@@ -307,10 +283,10 @@ estimate_parasitics -placement
 
 # Clock drivers
 # Extracted clock nets came out up to 25 ps slower than these estimates where the trunk had to detour on
-# crowded M6 and M7, so every clock net is held to 40 ps here against the limit of 50, and repeaters are
-# added over 44 ps.
+# crowded M6 and M7, so every clock net is held to 40 ps here against the limit of 50, and leaf nets get
+# repeaters over 44 ps. Trunk nets are only resized here (see size_clock_drivers).
 for {set round 0} {$round < 6} {incr round} {
-  lassign [size_clock_drivers $block 40.0 44.0] resized repeaters
+  lassign [size_clock_drivers $block 40.0 44.0 0] resized repeaters
   puts "Clock: $resized clock drivers resized, $repeaters repeaters"
   if {$resized + $repeaters == 0} {
     break
@@ -318,6 +294,38 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Port register leaves as built, after the clock drivers are sized
+# Each leaf's arrival against the mean arrival of the registers, late at SS
+set total 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock == 1"] {
+  if {[get_property [get_property $pin instance] is_macro]} {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set mean_arrival [expr {$total / $count}]
+
+set arrivals [lmap leaf $leaves {leaf_arrival [[[lindex $leaf 0] findITerm Y] getNet]}]
+set leaf_report [open $reports/cts_port_leaves.rpt w]
+puts $leaf_report [format "mean register arrival %.1f ps at SS" $mean_arrival]
+foreach leaf $leaves arrival $arrivals {
+  lassign $leaf buffer group x y
+  # Buffers that the tree builder put below the leaf buffer, which then drives fewer registers itself
+  set below 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      incr below
+    }
+  }
+  puts $leaf_report [format "%-14s %2d registers at (%6.1f, %6.1f) um, tap %-28s leaf %+6.1f ps from the mean%s" \
+                       [$buffer getName] [llength $group] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                       [[[$buffer findITerm A] getNet] getName] [expr {$arrival - $mean_arrival}] \
+                       [expr {$below > 0 ? ", $below buffers below" : ""}]]
+}
+close $leaf_report
 
 # Scan chains by clock tree
 # Neighbours on a chain that share a leaf buffer, or a buffer close above it, see almost no skew, so each
