@@ -245,8 +245,10 @@ the leaf nets use the lower layers. The macro clock pins are fed about 40 ps ahe
 clocks are not gated, because no ICG drives a macro's 25 fF clock pin within 50 ps. The macros are idled by their
 enable pins. The registers that take or drive the data ports are not gated either. They hang on leaf buffers of
 their own, which the tree builder balances against the rest of the tree, so they stay within the port skew window
-around the mean arrival. A few gated registers also lie on port paths, namely the ends of the scan chains and
-registers loaded under ``cq_ready`` or ``hw_credit``, and they follow their gate. Every group of 16 or more flops with a common load enable is clocked through an ``rre_clock_gate``
+around the mean arrival. The scan ports are timed too, so the first and last flop of every scan chain is a port
+register: the chains begin and end on ungated flops, which take port leaves like the rest. A few gated registers
+lie on port paths, those loaded under ``cq_ready`` or ``hw_credit``, and they follow their gate. Trunk nets are
+resized but get no repeaters in the tree stage, because a repeater delays every register below it. Every group of 16 or more flops with a common load enable is clocked through an ``rre_clock_gate``
 (ICGx2), with ``scan_en`` as the test enable.
 
 Every crossing between the two domains is a two-flop synchronizer (``rre_sync``), data held stable under a
@@ -274,7 +276,7 @@ so a repeated CTX_COMMIT is dropped rather than opening a context twice.
 
 **Test.** Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global
 placement into 32 chains. Chains 0 to 30 are on ``core_clk`` and chain 31 on ``reg_clk``, so no chain crosses a
-domain, and no chain ends on a synchronizer's first stage. The three modes hold ``scan_mode`` and ``scan_en`` by
+domain. Every chain begins and ends on an ungated flop, and no synchronizer's first stage opens or ends one. The three modes hold ``scan_mode`` and ``scan_en`` by
 case analysis: ``func`` 0 and 0, ``shift`` 1 and 1 (both clocks 10 ns), ``capture`` 1 and 0 at speed.
 
 Long-life set-up

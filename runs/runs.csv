@@ -13,3 +13,5 @@ signoff-5,2b63239,sign-off (stopped),,,,,,,,stopped in its first minute: rtl str
 signoff-6,f041a50,sign-off,4.7,0,7.7,,0,128828,19892,whole run with --record: fails port skew by 0.6 ps (2 of 1381 registers on a two-register port leaf) and the record row left pending; IR 1.72%; power 73.2 mW; mutants 96.7% / 100%
 closure-3,e366697,final,2.1,0,5.9,,0,,,flow's figures; port leaves under six registers merged (92 leaves; -8.8 to +7.8 ps at the tree stage); own clock tree check fails on two gated scan-chain heads (+39.7 ps own reading)
 q13,e366697,sign-off (slack clocks electrical),6.2,0,5.0,,,,,signoff --only slack clocks electrical on closure-3: slack and electrical pass
+closure-4a,6d503cc,final,15.3,0,8.2,,,,,flow's figures; chain ends on ungated flops; own clock tree check: west port registers +32.4 ps (a trunk repeater pair of the tree stage delays the west edge)
+closure-4b,a4bd25f,final,9.4,0,8.2,,,129297,,flow's figures; trunk nets only resized in the tree stage; own clock tree check passes: port registers -15.5 ps SS / -13.5 ps FF at worst; clock pin slew 48.6 ps
