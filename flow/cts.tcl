@@ -60,8 +60,9 @@ foreach name [dict keys $port_instances] {
   if {[$clock_pin getNet] eq "NULL"} {
     continue
   }
-  # Only registers on the core clock's own net. The register port's clock has 250 ps of window, and the
-  # few gated registers on port paths (chain ends, completion and credit paths) follow their gate.
+  # Only registers on the core clock's own net. The register port's clock has 250 ps of window. A gated
+  # register on a port path would follow its gate; the scan stitching keeps gated flops off the chain ends,
+  # and the completion and credit registers have load enables but no clock gate.
   set bterms [[$clock_pin getNet] getBTerms]
   if {[llength $bterms] == 0 || [[lindex $bterms 0] getName] ne "clk"} {
     continue
