@@ -15,3 +15,5 @@ closure-3,e366697,final,2.1,0,5.9,,0,,,flow's figures; port leaves under six reg
 q13,e366697,sign-off (slack clocks electrical),6.2,0,5.0,,,,,signoff --only slack clocks electrical on closure-3: slack and electrical pass
 closure-4a,6d503cc,final,15.3,0,8.2,,,,,flow's figures; chain ends on ungated flops; own clock tree check: west port registers +32.4 ps (a trunk repeater pair of the tree stage delays the west edge)
 closure-4b,a4bd25f,final,9.4,0,8.2,,,129297,,flow's figures; trunk nets only resized in the tree stage; own clock tree check passes: port registers -15.5 ps SS / -13.5 ps FF at worst; clock pin slew 48.6 ps
+signoff-7,a4bd25f,sign-off,13.3,0,8.3,,0,129297,19930,whole run from a clean checkout with --record: SIGNOFF PASS; port skew 13.6 ps (0 of 1374 over); IR 1.64%; power 72.8 mW; mutants 96.7% / 100%
+signoff-8,a4bd25f,sign-off (release),13.3,0,8.3,,0,129297,19930,signoff run --release on the build of signoff-7: SIGNOFF PASS with 28 checks; record equals runs/signoff.csv; release 1.0
