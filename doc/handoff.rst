@@ -11,26 +11,23 @@ grid, resets and budgets, and this note gives the figures behind them.
 Status
 ------
 
-Every figure here comes from the whole sign-off run signoff-6, on the layout of commit f041a50, or from the
-project's own checks (``make checks``) on that same layout, as each section says. **The block is not signed
-off.** signoff-6 passed 26 checks, among them slack, electrical rules, power, IR drop, DRC, LVS, equivalence and
-the gate-level bench on the final netlist, and failed two:
+**The block is signed off.** Every figure here comes from the release run signoff-8 (``signoff run
+signoff/rre.toml --release``) or from the project's own checks (``make checks``), both on the build that ``make
+signoff`` made from a clean checkout in run signoff-7, on the layout of commit a4bd25f (the flow's inputs are
+unchanged from that commit to the runs' checkouts). signoff-7 ended in SIGNOFF PASS and recorded its figures in
+``runs/signoff.csv``; signoff-8 judged the same build under the release bars:
 
 .. code-block:: text
 
-   FAIL  clocks       22 of 24 items passed, 4754 s
-           fail port_skew/func/SS/core_clk: 0.036304 ns (at most 0.0357), u_completion_queue.last_index[0]$_DFFE_PP_/CLK
-                at 0.3787, mean 0.3424; 2 of 1381 port registers over
-           fail port_skew/capture/SS/core_clk: 0.036304 ns (at most 0.0357), u_completion_queue.last_index[0]$_DFFE_PP_/CLK
-                at 0.3787, mean 0.3424; 2 of 1381 port registers over
-   FAIL  record       0 of 1 items passed, 0 s
-           fail pending/run: nothing fails under the pending row rre:record:run: remove the row
-   SIGNOFF FAIL rre (not signed off): 26 passed; failed: clocks, record; not applicable: lock, frozen, antenna,
-                rebuilt, levels, faults
+   signoff 1.6d: rre (block, asap7)
+   PASS  electrical   19 of 19 items passed, 1640 s
+   PASS  slack        54 of 54 items passed, 1658 s
+   PASS  clocks       24 of 24 items passed, 5972 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The port-skew miss is two registers, the worst 0.604 ps beyond the window, and is described under Clock arrival
-and port registers. The record item fails only because the pending list still names it, and the run wrote its
-19 figures. The views that go with this note were built by ``make handoff`` from the same layout after the run.
+The views that go with this note were built by ``make handoff`` on the same build, and every read-back check
+passed.
 
 Aged slack
 ----------
@@ -41,36 +38,35 @@ Slack is in ns as the check writes it.
 =======  =====================  =====================  ==================
 Mode     Setup WNS, SS aged     Setup TNS, SS aged     Hold WNS, FF
 =======  =====================  =====================  ==================
-func     0.004686               0                      0.007697
-shift    0.069388               0                      0.007697
-capture  0.004686               0                      0.007697
+func     0.013253               0                      0.008252
+shift    0.14882                0                      0.008252
+capture  0.013253               0                      0.008252
 =======  =====================  =====================  ==================
 
-Hold at SS aged is 0.013449 ns in every mode. The worst setup path of func and capture runs from a stage register
-of engine 3 through the adder chain of its partial-checksum FIFO count:
+Hold at SS aged is 0.012732 ns in every mode. The worst setup path of func and capture runs between the two
+stages of the checksum adder, from a register behind the checksum's clock gate:
 
 .. code-block:: text
 
-   Startpoint: g_engine[3].u_engine.stage2_target[2]$_DFF_P_
-   Endpoint: g_engine[3].u_engine.u_partial_fifo.count[3]$_DFF_P_
-                                           1.0058   data required time
-                                          -1.0011   data arrival time
-                                           0.0047   slack (MET)
+   Startpoint: u_checksum.stage1_sum[102]$_DFF_P_
+   Endpoint: u_checksum.stage2_sum[32]$_DFF_P_
+                                           1.0588   data required time
+                                          -1.0456   data arrival time
+                                           0.0133   slack (MET)
 
-In shift the worst is ``rst_n`` into ``u_completion_queue.read_pointer[1]``, which is timed by its
-``set_max_delay`` of 0.714 ns (slack 0.0694). The worst hold path at FF is the same in every mode, a scan step
-between two registers of a context entry in engine 0:
+In shift the worst is ``rst_n`` into ``u_ingress.beats_remaining[9]``, which is timed by its ``set_max_delay`` of
+0.714 ns (slack 0.1488). The worst hold path at FF is the same in every mode, a scan step between two entries of
+engine 0's header queue:
 
 .. code-block:: text
 
-   Startpoint: g_engine[0].u_engine.g_entry[1].u_entry.generation[4]$_DFF_P_
-   Endpoint: g_engine[0].u_engine.g_entry[1].u_entry.descriptor[9]$_DFF_P_
-                       0.0143    0.0001    0.2097 v g_engine[0].u_engine.g_entry[1].u_entry.descriptor[9]$_DFF_P_/SI
-                                           0.2020   data required time
-                                          -0.2097   data arrival time
-                                           0.0077   slack (MET)
+   Startpoint: g_engine[0].u_engine.u_header_queue.g_entry[15].entry_data[28]$_DFF_P_
+   Endpoint: g_engine[0].u_engine.u_header_queue.g_entry[11].entry_data[28]$_DFF_P_
+                                           0.2334   data required time
+                                          -0.2417   data arrival time
+                                           0.0083   slack (MET)
 
-The flow's final stage, which times the functional SDC alone, reported setup WNS 0.8 ps and hold WNS 3.6 ps, each
+The flow's final stage, which times the functional SDC alone, reported setup WNS 9.4 ps and hold WNS 8.2 ps, each
 with TNS 0.0 ps.
 
 Transition
@@ -80,17 +76,19 @@ The limits are 80 ps on data and 50 ps on clock pins. Sign-off's electrical chec
 margin at each corner, and its clock check reads clock pins at TT only, so the clock transition at SS aged comes
 from the project's clock tree check.
 
-==============  =====================  =====================================================================  ===========  ===========
-Figure          Source                 Worst pin                                                              Transition   Pins over
-==============  =====================  =====================================================================  ===========  ===========
-data, SS aged   signoff-6, electrical  ``_109956_/A``                                                         0.067472 ns  0
-data, SS aged   own clock tree check   ``load_slew101180/A``                                                  70.2 ps      0 of 447851
-clock, SS aged  own clock tree check   ``u_delay_line.g_data[4].u_sram.u_macro_rclk_buffer/A``                46.2 ps      0 of 29268
-clock, TT       signoff-6, clocks      ``g_engine[1].u_engine.g_entry[0].u_entry.descriptor[4]$_DFF_P_/CLK``  28.039 ps    0 of 25458
-data, FF        signoff-6, electrical  ``u_aligner.g_slice[1].byte_word[22]$_DFF_P_/D``                       0.044891 ns  0
-==============  =====================  =====================================================================  ===========  ===========
+==============  =====================  ====================================================================  ===========  ===========
+Figure          Source                 Worst pin                                                             Transition   Pins over
+==============  =====================  ====================================================================  ===========  ===========
+data, SS aged   signoff-8, electrical  ``rebuffer61097/Y``                                                   0.06532 ns   0
+data, SS aged   own clock tree check   ``rebuffer61097/Y``                                                   66.6 ps      0 of 449012
+clock, SS aged  own clock tree check   ``_027969__tree_repeater77384/A``                                     48.6 ps      0 of 29225
+clock, TT       signoff-8, clocks      ``g_engine[1].u_engine.g_entry[2].u_entry.descriptor[11]$_DFF_P_/CLK``  28.403 ps    0 of 25458
+data, FF        signoff-8, electrical  ``clkbuf_1_0_0_clk/A``                                                0.04379 ns   0
+==============  =====================  ====================================================================  ===========  ===========
 
-The own check found 724 data pins with no transition (the first ``_132519_/L``), which it does not count.
+The own check found 724 data pins with no transition (the first ``_132519_/L``), which it does not count. The
+worst clock pin at SS aged is the input of a repeater that the tree stage put behind a clock gate for registers
+that a macro cut off from their leaf; it stands 1.4 ps under the limit.
 
 Clock layers
 ------------
@@ -101,18 +99,18 @@ nets run from the root to the last buffer level and leaf nets below it. M1, M8 a
 =========  =====  ======  ======  ======  ========  ========  ========  ========  ========
 Clock      Class  Nets    M2      M3      M4        M5        M6        M7        Total
 =========  =====  ======  ======  ======  ========  ========  ========  ========  ========
-core_clk   trunk  859     45.5    40.2    69.1      37.7      13530.8   19369.5   33092.9
-core_clk   leaf   2810    360.0   196.6   18112.6   24296.8   0.0       0.0       42966.0
-reg_clk    trunk  55      1.7     1.7     3.1       1.4       155.4     382.5     545.8
-reg_clk    leaf   58      9.0     4.9     356.8     355.6     0.0       0.0       726.4
+core_clk   trunk  861     43.7    41.4    65.1      36.6      12471.8   19118.3   31776.9
+core_clk   leaf   2765    352.9   195.2   16465.5   23584.3   0.0       0.0       40597.8
+reg_clk    trunk  54      1.7     1.8     2.7       1.4       166.9     377.7     552.3
+reg_clk    leaf   59      8.7     4.8     329.3     324.3     0.0       0.0       667.2
 =========  =====  ======  ======  ======  ========  ========  ========  ========  ========
 
 .. code-block:: text
 
-   clock_layers: PASS 914 trunk nets, 33639 um, 0 with 0.0 um routed off M6/M7 beyond pin access;
-                 2868 leaf nets, 43692 um, 0 with 0.0 um on M6 and above
+   clock_layers: PASS 915 trunk nets, 32329 um, 0 with 0.0 um routed off M6/M7 beyond pin access;
+                 2824 leaf nets, 41265 um, 0 with 0.0 um on M6 and above
 
-The 200.5 um of trunk wire below M6 lies within 1 um of the cells that it connects, and is counted as pin access.
+The 194.5 um of trunk wire below M6 lies within 1 um of the cells that it connects, and is counted as pin access.
 
 Clock arrival and port registers
 --------------------------------
@@ -123,69 +121,71 @@ ps, on the final parasitics:
 =========  ======================  ================  ================
 Clock      Clock pins              SS aged           FF
 =========  ======================  ================  ================
-core_clk   24,845 registers        353.9 to 445.4    199.6 to 260.4
-core_clk   21 macros               263.5 to 361.2    155.5 to 207.4
-reg_clk    613 registers           186.7 to 190.6    104.0 to 108.5
+core_clk   24,845 registers        395.4 to 472.6    230.8 to 278.9
+core_clk   21 macros               225.1 to 427.6    136.7 to 255.6
+reg_clk    613 registers           181.2 to 183.5    101.7 to 107.5
 =========  ======================  ================  ================
 
-The port budgets of every mode count from the clock arrival at a reference register, the one whose arrival is
-nearest the mean over the registers of its clock. signoff-6 found these, the same in every mode:
+The three macros of engine 1 are not clocked ahead of the registers as the others are: the tree stage found no
+tap within 40 um that gave them the 40 ps lead, and put them between 1 and 15 ps after the registers' mean at FF
+on its estimates. Hold repair covers their inputs, and sign-off's hold passes.
 
-=========  =======  =============================================================================  ===========
-Clock      Corner   Reference clock pin                                                            Arrival, ns
-=========  =======  =============================================================================  ===========
-core_clk   SS aged  ``u_ingress.data_q[293]$_DFF_P_/CLK``                                          0.342361
-reg_clk    SS aged  ``u_reg_port.u_open_fifo.g_entry[2].entry[85]$_DFF_P_/CLK``                    0.170306
-core_clk   FF       ``g_engine[2].u_engine.u_partial_fifo.g_entry[12].entry_data[3]$_DFF_P_/CLK``  0.204932
-reg_clk    FF       ``u_reg_port.u_open_fifo.g_entry[2].entry[22]$_DFF_P_/CLK``                    0.099558
-=========  =======  =============================================================================  ===========
+The port budgets of every mode count from the clock arrival at a reference register, the one whose arrival is
+nearest the mean over the registers of its clock. signoff-8 found these, the same in every mode:
+
+=========  =======  ==========================================================  ===========
+Clock      Corner   Reference clock pin                                         Arrival, ns
+=========  =======  ==========================================================  ===========
+core_clk   SS aged  ``u_write_former.g_result[1].g_entry[2].word[46]$_DFF_P_/CLK``  0.379123
+reg_clk    SS aged  ``u_reg_port.u_open_fifo.g_entry[3].entry[38]$_DFF_P_/CLK``     0.165013
+core_clk   FF       ``u_dispatch.dispatched_count[17]$_DFFE_PP_/CLK``                0.230885
+reg_clk    FF       ``u_reg_port.u_open_fifo.g_entry[3].entry[33]$_DFF_P_/CLK``     0.098097
+=========  =======  ==========================================================  ===========
 
 The SDC views name other reference registers, which the layout session picks at the slow corner
-(``g_engine[3].u_engine.u_header_queue.g_entry[0].entry_data[22]`` and ``u_reg_port.staged_generation[4]``). The
-project's clock tree check reads each within 1.5 ps of sign-off's register at SS aged.
+(``g_engine[0].u_engine.u_outcome_fifo.g_entry[10].entry_data[3]`` and ``u_reg_port.u_open_fifo.g_entry[3].entry[67]``).
+The project's clock tree check reads each within 0.6 ps of sign-off's register at SS aged.
 
 Sign-off holds every register on a port path within 5% of the period of the mean, 35.7 ps on ``core_clk``
 and 250 ps on ``reg_clk``. Its worst register in each case:
 
-=========  =======  ======================================  ===========  ========  =================  ============
-Clock      Corner   Worst port register                     Arrival, ns  Mean, ns  From the mean, ns  Over
-=========  =======  ======================================  ===========  ========  =================  ============
-core_clk   SS aged  ``u_completion_queue.last_index[0]``    0.3787       0.3424    0.036304           2 of 1381
-core_clk   FF       ``u_completion_queue.last_index[0]``    0.2244       0.2049    0.019421           0 of 1381
-reg_clk    SS aged  ``u_reg_port.write_data[10]``           0.1726       0.1703    0.0023548          0 of 83
-reg_clk    FF       ``u_reg_port.reg_rdata[12]``            0.09784      0.09956   0.0017204          0 of 83
-=========  =======  ======================================  ===========  ========  =================  ============
+=========  =======  ================================================================  ===========  ========  =================  ==========
+Clock      Corner   Worst port register                                               Arrival, ns  Mean, ns  From the mean, ns  Over
+=========  =======  ================================================================  ===========  ========  =================  ==========
+core_clk   SS aged  ``g_engine[3].u_engine.u_outcome_fifo.next_read_pointer[3]``     0.3655       0.3791    0.013593           0 of 1374
+core_clk   FF       ``g_engine[3].u_engine.u_outcome_fifo.next_read_pointer[3]``     0.2187       0.2309    0.012172           0 of 1374
+reg_clk    SS aged  ``u_reg_port.write_data[6]``                                      0.1664       0.165     0.0013383          0 of 83
+reg_clk    FF       ``u_reg_port.reg_rdata[12]``                                      0.09517      0.0981    0.0029287          0 of 83
+=========  =======  ================================================================  ===========  ========  =================  ==========
 
-Sign-off names only the worst of the two registers over. ``u_completion_queue.last_index[0]`` shares the port
-leaf ``port_leaf_2``, near the north edge, with one other register, ``u_completion_queue.free_entries[2]``. That
-leaf was already the latest of the 100 port leaves at the tree stage (17.8 ps after the mean of 376.5 ps, on
-placement estimates). The project's clock tree check groups 1,320 port registers of ``core_clk`` by the side of
-their port and leaves these two out, so it reports 0 of 1,403 port registers over (worst 14.3 ps from its mean at
-SS aged, 9.7 ps at FF). It reads both at 416.92 ps at SS aged, 39.5 ps after its own mean of 377.4 ps, which
-agrees with the miss. Note that its arrivals at SS aged run 35 to 38 ps later than sign-off's on the same
-pins (377.25 ps at the reference register, against 0.342361 ns).
+The worst register is clocked early, not late. Every scan chain begins and ends on an ungated flop, which the
+tree stage hangs on a port leaf with the other port registers (1,374 registers on 93 port leaves). The
+project's clock tree check groups the port registers of ``core_clk`` by the side of their port and reads them
+between 15.5 ps before and 11.8 ps after its own mean at SS aged (west 627, east 693, north 62), and within 13.5 ps
+at FF. Its arrivals at SS aged run about 37 ps later than sign-off's on the same pins (416.71 ps at sign-off's
+reference register, against 0.379123 ns).
 
 The input and output budgets count from the reference arrival, not from the edge at ``clk``. The top must
 therefore clock the parser's output registers and the write engine's interface registers at that arrival,
-0.342361 ns after the edge at ``clk`` at SS aged and 0.204932 ns at FF. A parser clocked earlier launches its data
+0.379123 ns after the edge at ``clk`` at SS aged and 0.230885 ns at FF. A parser clocked earlier launches its data
 early, which costs hold at the block's input registers, whose minimum input delay is 0. A write engine clocked
 earlier loses the same time from the 360 ps that the output budget leaves it. ``reg_clk`` needs the same care for
-the register port, at 0.170306 and 0.099558 ns. Note that the read-back check of the views finds 396.2 ps of clock
-insertion from ``clk`` to the ``in_credit`` register in the slow Liberty view and 247.9 ps in the fast one, about
-54 ps and 43 ps more than these arrivals. A tree balanced against the Liberty insertion would clock the top's
+the register port, at 0.165013 and 0.098097 ns. Note that the read-back check of the views finds 414.7 ps of clock
+insertion from ``clk`` to the ``in_credit`` register in the slow Liberty view and 262.8 ps in the fast one, about
+36 ps and 32 ps more than these arrivals. A tree balanced against the Liberty insertion would clock the top's
 registers late by that much, so the top should balance to the arrivals above.
 
 IR drop and power
 -----------------
 
-signoff-6 ran static IR drop at the power of the workload, with ideal supplies at the bump points of
+signoff-8 ran static IR drop at the power of the workload, with ideal supplies at the bump points of
 ``signoff/rre.power.toml``:
 
 =====  ===========  =====  =========================================================================
 Rail   Drop         mV     Worst instance
 =====  ===========  =====  =========================================================================
-VDD    1.3447%      9.41   ``hold91430`` at (251.613, 88.83) um
-VSS    1.7206%      12     ``u_delay_line.g_data[2].u_sram.u_macro_rclk_buffer`` at (107.514, 89.64) um
+VDD    1.3814%      9.67   ``hold105915`` at (251.613, 89.37) um
+VSS    1.6424%      11.5   ``clkbuf_leaf_182_clk`` at (6.426, 91.26) um
 =====  ===========  =====  =========================================================================
 
 We assume the top's bumps land on the block's own M9: 20 pads per rail, 16 um wide on a 50 um pitch, centred on
@@ -194,26 +194,27 @@ the M9 straps of its rail beneath it (544 points on VDD and 512 on VSS). The top
 this pattern, and the analysis must then run again.
 
 The specification's limit of 2.5% per rail then covers the block's whole on-die drop. If the top feeds the block
-through a grid of its own, the two drops add, and the top must leave the block at least the drop that signoff-6
-measured, 1.3447% on VDD and 1.7206% on VSS. The top's own grid may then drop at most 1.1553% on VDD and 0.7794%
+through a grid of its own, the two drops add, and the top must leave the block at least the drop that signoff-8
+measured, 1.3814% on VDD and 1.6424% on VSS. The top's own grid may then drop at most 1.1186% on VDD and 0.8576%
 on VSS up to the block's straps.
 
-The power at the workload is 73.17 mW (``test=workload``, mode func, corner TT, over 9,682.911 ns). The macros
-take 33.226 mW of it, the clock network 13.913 mW, the registers 13.131 mW and the logic 12.905 mW. Leakage is
+The power at the workload is 72.82 mW (``test=workload``, mode func, corner TT, over 9,682.911 ns). The macros
+take 33.197 mW of it, the clock network 13.555 mW, the registers 13.093 mW and the logic 12.975 mW. Leakage is
 0.364 mW of the total.
 
 Scan
 ----
 
 The block has 32 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. The place stage of the flow that built
-signoff-6 put 24,845 scan flops on ``core_clk``, shared by chains 0 to 30 (801 or 802 each), and 613 on
-``reg_clk``, all on chain 31. Every scan flop has only an inverted output, so a chain of N flops passes its input
-inverted when N is odd (the chains of 801 and 613 flops). The project's scan shift check shifted every chain in
-simulation:
+signoff-7 put 24,845 scan flops on ``core_clk``, shared by chains 0 to 30 (799 to 803 each; two chains over the
+engines' entry registers, which are all gated, take their ungated ends from the strips beside them), and 613
+on ``reg_clk``, all on chain 31. Every chain begins and ends on an ungated flop. Every scan flop has only an
+inverted output, so a chain of N flops passes its input inverted when N is odd (the chains of 799, 801, 803 and
+613 flops). The project's scan shift check shifted every chain in simulation:
 
 .. code-block:: text
 
-   scan_shift: PASS 32 of 32 chains shift (25458 scan flops, chains of 613 to 802, 866 shift cycles, simulation 2 s)
+   scan_shift: PASS 32 of 32 chains shift (25458 scan flops, chains of 613 to 803, 867 shift cycles, simulation 3 s)
 
 =========  =============  ===========  ======================================
 Mode       ``scan_mode``  ``scan_en``  Clocks
@@ -231,21 +232,33 @@ corners, so every path through a macro is an estimate. Their power is the specif
 power and the IR drop are estimates too, and they are empty cells in the GDS. The activity comes from a
 simulation without cell delays, which leaves out glitch power. The bump pattern above is our assumption.
 
-signoff-6 left these unchecked or partly checked:
+signoff-8 left these unchecked or partly checked:
 
 - Equivalence was proved with ``scan_en`` at 0 only, and the 32 ``scan_out`` outputs were not compared. Against
   the RTL, 5 of 80,142 compare points (``u_completion_queue.reservations[4]`` and others) rest on 20,000 random
   cycles rather than a proof.
-- The DRC deck ran on 115 of the die's 572 windows, and 66,548 markers in 13 rules that stock blocks also break
+- The DRC deck ran on 115 of the die's 572 windows, and 64,194 markers in 13 rules that stock blocks also break
   were not judged. The kit has no LVS deck, so the GDS was traced to the cells' pins without device extraction,
   and it has no antenna rules.
 - The crossing check did not search the shift mode, and it checks structure only.
 - Sign-off does not prove the two hold false paths to the synchronizers' first stages in the crossing
   constraints.
-- The lock check found no lock folder and compared nothing.
+- The clean checkout has no lock folder beside it, so the run's lock check compared nothing; ``signoff lock`` in
+  the working checkout passes.
 
 The project's four-state simulation ran on the RTL and on the synthesized netlist, not on the final one. The
-scan check is a zero-delay shift, and no capture cycle or pattern generation has been run. The read-back check
-of the views first failed on the three SDC views, because a comment carried over from the constraints named a
-project file. With that comment reworded (commit c960889, no constraint changed) ``make handoff`` rebuilt the
-views of the same layout, and every read-back check passed: GDS, LEF pins, Liberty, netlist with SPEF, and SDC.
+scan check is a zero-delay shift, and no capture cycle or pattern generation has been run. ``make handoff``
+built the views of this layout, and every read-back check passed:
+
+.. code-block:: text
+
+   views_gds: PASS top rre, 1888225 instances of 292 cells and vias within the 254.016 x 211.68 um die; abstract
+              macros left empty: 12 fakeram_256x128, 9 fakeregfile_64x64
+   lef_pins: PASS rre: 1631 signal pins (east 772, north 153, west 706) and supply straps (VDD 46 M9, VSS 47 M9)
+             as in the DEF; obstructions on 9 routing layers over 254.016 x 211.68 um
+   views_liberty: PASS 3 views with the 1631 DEF pins; clk to in_credit 499.0 / 370.9 / 298.4 ps at
+                  slow/typical/fast, of which 414.7 / 318.0 / 262.8 ps clock insertion; 755 of 836 outputs with
+                  clock-to-output arcs
+   views_netlist: PASS 1631 ports as in the DEF, no tap or filler cell; the SPEF annotates every connected driver
+                  (145 unconnected outputs)
+   views_sdc: PASS 3 SDC (func, shift, capture) name no path and read with the netlist; ...

@@ -8,8 +8,9 @@ it from the west, the PCIe write engine takes host writes and completions on the
 reach it on the north. What is seen at the ports and registers is specified in the interface document. This page
 gives what the top owner needs to place, connect, time and power the block.
 
-The figures below come from the whole sign-off run signoff-6, on the layout of commit f041a50, and from the
-project's own checks on that layout. The hand-off note gives them in full, with the report lines behind them.
+The figures below come from the release run signoff-8, on the layout of commit a4bd25f that ``make signoff``
+built from a clean checkout (run signoff-7), and from the project's own checks on that layout. The hand-off note
+gives them in full, with the report lines behind them.
 
 Views
 -----
@@ -42,11 +43,11 @@ and corners, so they are left out. The Liberty views leave out exceptions given 
 few paths may read tighter than in the block's own timing.
 
 The views pick their reference registers in the layout session, as the registers nearest the mean arrival at the
-slow corner. For the layout of signoff-6 they name
-``g_engine[3].u_engine.u_header_queue.g_entry[0].entry_data[22]`` on ``core_clk`` and
-``u_reg_port.staged_generation[4]`` on ``reg_clk``, where signoff-6 chose the registers of section Clocks. The
-project's clock tree check reads each pair within 1.5 ps of each other at SS aged. The views of that layout,
-built by ``make handoff`` with the comment fix of commit c960889, passed every read-back check.
+slow corner. For the layout of signoff-8 they name
+``g_engine[0].u_engine.u_outcome_fifo.g_entry[10].entry_data[3]`` on ``core_clk`` and
+``u_reg_port.u_open_fifo.g_entry[3].entry[67]`` on ``reg_clk``, where signoff-8 chose the registers of section
+Clocks. The project's clock tree check reads each pair within 0.6 ps of each other at SS aged. The views of that
+layout, built by ``make handoff``, passed every read-back check.
 
 Note that OpenSTA passes no rising edge through a clock gate whose test enable (SE) is held at 1, and leaves the
 registers behind the gate unclocked and untimed. The shift SDC holds ``scan_en`` at 1, so a top that times it in
@@ -94,10 +95,10 @@ points every 2 um along the M9 straps under each pad (``signoff/rre.power.toml``
 on the block with VSS offset by half a pitch, is our assumption. The top's real bump map must replace it, and the
 IR drop must then be run again.
 
-With this pattern signoff-6 measured a static IR drop of 1.3447% (9.41 mV) on VDD and 1.7206% (12 mV) on VSS, at
-73.17 mW of power in the workload (func mode, TT), against the specification's estimate of about 91 mW. A top with
-a grid of its own must leave the block at least these drops, so its own grid may drop at most 1.1553% on VDD and
-0.7794% on VSS up to the block's straps. The figures are estimates, because the macros count with the
+With this pattern signoff-8 measured a static IR drop of 1.3814% (9.67 mV) on VDD and 1.6424% (11.5 mV) on VSS,
+at 72.82 mW of power in the workload (func mode, TT), against the specification's estimate of about 91 mW. A top
+with a grid of its own must leave the block at least these drops, so its own grid may drop at most 1.1186% on VDD
+and 0.8576% on VSS up to the block's straps. The figures are estimates, because the macros count with the
 specification's fixed power.
 
 Clocks
@@ -109,21 +110,22 @@ its reset is held.
 =========  ===========  ================  ======================  =====================  ============
 Clock      Port         Period            Reference, SS aged      Reference, FF          Sinks
 =========  ===========  ================  ======================  =====================  ============
-core_clk   ``clk``      714 ps, 10 ns in  0.342361 ns             0.204932 ns            24,845 flops
+core_clk   ``clk``      714 ps, 10 ns in  0.379123 ns             0.230885 ns            24,845 flops
                         scan shift                                                       21 macros
-reg_clk    ``reg_clk``  5 ns, 10 ns in    0.170306 ns             0.099558 ns            613 flops
+reg_clk    ``reg_clk``  5 ns, 10 ns in    0.165013 ns             0.098097 ns            613 flops
                         scan shift
 =========  ===========  ================  ======================  =====================  ============
 
 The reference arrival is the clock arrival at the register nearest the mean arrival of the clock's registers,
-as signoff-6 found it on its own parasitics. The hand-off note names those registers. The project's clock tree
-check puts the register clock pins of ``core_clk`` at 353.9 to 445.4 ps at SS aged and 199.6 to 260.4 ps at FF,
-and those of ``reg_clk`` at 186.7 to 190.6 ps and 104.0 to 108.5 ps. Its arrivals at SS aged run 35 to 38 ps
-later than sign-off's on the same pins. The macros are clocked ahead of the registers on purpose (263.5 to
-361.2 ps at SS aged, 155.5 to 207.4 ps at FF), because their inputs need more hold than a flop gives.
+as signoff-8 found it on its own parasitics. The hand-off note names those registers. The project's clock tree
+check puts the register clock pins of ``core_clk`` at 395.4 to 472.6 ps at SS aged and 230.8 to 278.9 ps at FF,
+and those of ``reg_clk`` at 181.2 to 183.5 ps and 101.7 to 107.5 ps. Its arrivals at SS aged run about 37 ps
+later than sign-off's on the same pins. The macros are clocked ahead of the registers on purpose, because their
+inputs need more hold than a flop gives (225.1 to 427.6 ps at SS aged, 136.7 to 255.6 ps at FF); in this layout
+the three macros of engine 1 did not get that lead, and hold repair covers their inputs.
 
-The Liberty views carry the insertion delay as clock tree path arcs. Their read-back check finds 396.2 ps from
-``clk`` to the ``in_credit`` register in the slow view and 247.9 ps in the fast one, about 54 ps and 43 ps more
+The Liberty views carry the insertion delay as clock tree path arcs. Their read-back check finds 414.7 ps from
+``clk`` to the ``in_credit`` register in the slow view and 262.8 ps in the fast one, about 36 ps and 32 ps more
 than the reference arrivals in the table. The top should therefore balance its tree to the reference arrivals,
 not to the Liberty insertion (section Port budgets).
 
@@ -133,16 +135,17 @@ Port budgets
 Every data port is registered at the pins, and every output comes straight from a flop. The budgets are the
 specification's and count from the clock arrival at the reference register of each clock (section Clocks).
 Because of that reference, the clock of the parser and of the write engine must reach their interface registers
-in step with it, 0.342361 ns after the edge at ``clk`` at SS aged and 0.204932 ns at FF in signoff-6. A parser
+in step with it, 0.379123 ns after the edge at ``clk`` at SS aged and 0.230885 ns at FF in signoff-8. A parser
 clocked earlier costs hold at the block's inputs, and a write engine clocked earlier loses the difference from
 its 360 ps.
 
 The registers of the data ports on ``core_clk`` are not clock gated and sit on port leaves of their own, at most
 16 to a leaf buffer, grouped by place. These leaf buffers are put on the clock net before the tree is built, so
 the tree builder balances each leaf, with the delay behind its buffer, against the rest of the tree within its
-skew limit. In the layout of signoff-6 the tree stage put 1,325 registers on 100 port leaves. A further 56
-clock-gated registers are also on port paths (the ends of the scan chains, and registers on the paths from
-``cq_ready`` and ``hw_credit``), and they follow their gates.
+skew limit. The scan ports carry budgets too, so every chain begins and ends on an ungated flop, which takes a
+port leaf like the others. In the layout of signoff-8 the tree stage put 1,374 registers on 93 port leaves, and
+sign-off counts 1,374 port registers on ``core_clk``: every one of them hangs on a port leaf. A gated register on
+a port path would follow its gate instead; this layout has none.
 
 =======================================  =======  ==================================================
 Ports                                    Budget   Meaning
@@ -155,12 +158,10 @@ Ports                                    Budget   Meaning
 
 Hold is met inside the block with a minimum input delay of 0, and no output changes before the reference edge.
 Sign-off requires every register on a port path to be clocked within 5% of the period of the mean arrival, 35.7 ps
-at 714 ps and 250 ps on ``reg_clk``. signoff-6 misses it at SS aged in func and capture. There
-``u_completion_queue.last_index[0]`` is clocked 0.036304 ns after the mean of 0.3424 ns, and 2 of the 1,381 port
-registers of ``core_clk`` are over. That register hangs on ``port_leaf_2`` near the north edge, which was already
-the latest port leaf at the tree stage, 17.8 ps after the mean on placement estimates (the earliest was 10.8 ps
-before it). At FF the worst port register is 0.019421 ns from the mean, and on ``reg_clk`` 0.0023548 ns at SS
-aged.
+at 714 ps and 250 ps on ``reg_clk``. signoff-8 meets it in every mode and corner. The worst port register of
+``core_clk``, ``g_engine[3].u_engine.u_outcome_fifo.next_read_pointer[3]``, is clocked 0.013593 ns before the
+mean of 0.3791 ns at SS aged and 0.012172 ns before it at FF, and none of the 1,374 is over. On ``reg_clk`` the
+worst is 0.0013383 ns from the mean at SS aged and 0.0029287 ns at FF.
 
 Resets
 ------
@@ -178,8 +179,8 @@ Scan
 ----
 
 The block has 32 scan chains, stitched by location in the layout and again in the order of the clock tree. In the
-layout of signoff-6 chains 0 to 30 share the 24,845 flops of ``core_clk`` evenly, 801 or 802 each, and chain 31
-holds the 613 flops of ``reg_clk``. No chain crosses a clock domain. Chain i runs from ``scan_in[i]`` to
+layout of signoff-8 chains 0 to 30 share the 24,845 flops of ``core_clk``, 799 to 803 each, and chain 31 holds the
+613 flops of ``reg_clk``. No chain crosses a clock domain, and every chain begins and ends on an ungated flop. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The RTL ties ``scan_out`` low, so a top-level simulation on the RTL sees zeros there, while the
 netlist drives it from the chains.
 
@@ -192,7 +193,7 @@ capture    1              0            714 ps and 5 ns, at speed
 =========  =============  ===========  ============================
 
 Every scan flop has only an inverted output, so each stage of a chain inverts, and a chain of N flops passes
-its input inverted when N is odd (the chains of 801 and 613 flops). Buffers and inverter pairs added by repair
+its input inverted when N is odd (the chains of 799, 801, 803 and 613 flops). Buffers and inverter pairs added by repair
 do not change this. The chain order follows the placement and changes with each layout, so pattern generation
 at the top must read it from the final netlist. The project's scan check shifts every chain of that layout with
 zero delays. No capture cycle or pattern generation has been run.
@@ -200,14 +201,8 @@ zero delays. No capture cycle or pattern generation has been run.
 Known limits
 ------------
 
-These are open after signoff-6, which ended in SIGNOFF FAIL on two items, port-register skew and the record of
-figures:
+signoff-8 ended in SIGNOFF PASS under the release bars. These limits stand:
 
-- At SS aged in func and capture, ``u_completion_queue.last_index[0]`` is clocked 0.036304 ns after the mean
-  clock arrival of the port registers, against the 0.0357 ns window, and 2 of 1,381 port registers are over
-  (section Port budgets). Every other check of clocks, slack and transitions passed.
-- The record item failed only because the pending list still named it while the run wrote its figures; that
-  row has since been removed.
 - The macros' timing and power rest on their typical-only abstract views, and static IR drop on the assumed bump
   pattern above, so those figures are estimates.
 - Equivalence was proved with ``scan_en`` at 0 only, without the ``scan_out`` outputs, and against the RTL 5 of
@@ -216,5 +211,5 @@ figures:
   without device extraction.
 - Sign-off does not prove the two hold false paths to the synchronizers' first stages, and its crossing check
   did not search the shift mode.
-
-The block is not signed off.
+- The three macros of engine 1 are clocked without the lead over the registers that the other macros have; hold
+  repair covers their inputs.

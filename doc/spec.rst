@@ -246,8 +246,9 @@ clocks are not gated, because no ICG drives a macro's 25 fF clock pin within 50 
 enable pins. The registers that take or drive the data ports are not gated either. They hang on leaf buffers of
 their own, which the tree builder balances against the rest of the tree, so they stay within the port skew window
 around the mean arrival. The scan ports are timed too, so the first and last flop of every scan chain is a port
-register: the chains begin and end on ungated flops, which take port leaves like the rest. A few gated registers
-lie on port paths, those loaded under ``cq_ready`` or ``hw_credit``, and they follow their gate. Trunk nets are
+register: the chains begin and end on ungated flops, which take port leaves like the rest. A gated register on a
+port path would follow its gate; the registers loaded under ``cq_ready`` or ``hw_credit`` have a load enable but
+no clock gate, and hang on port leaves too. Trunk nets are
 resized but get no repeaters in the tree stage, because a repeater delays every register below it. Every group of 16 or more flops with a common load enable is clocked through an ``rre_clock_gate``
 (ICGx2), with ``scan_en`` as the test enable.
 
