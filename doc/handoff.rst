@@ -76,15 +76,15 @@ The limits are 80 ps on data and 50 ps on clock pins. Sign-off's electrical chec
 margin at each corner, and its clock check reads clock pins at TT only, so the clock transition at SS aged comes
 from the project's clock tree check.
 
-==============  =====================  ====================================================================  ===========  ===========
-Figure          Source                 Worst pin                                                             Transition   Pins over
-==============  =====================  ====================================================================  ===========  ===========
-data, SS aged   signoff-8, electrical  ``rebuffer61097/Y``                                                   0.06532 ns   0
-data, SS aged   own clock tree check   ``rebuffer61097/Y``                                                   66.6 ps      0 of 449012
-clock, SS aged  own clock tree check   ``_027969__tree_repeater77384/A``                                     48.6 ps      0 of 29225
-clock, TT       signoff-8, clocks      ``g_engine[1].u_engine.g_entry[2].u_entry.descriptor[11]$_DFF_P_/CLK``  28.403 ps    0 of 25458
-data, FF        signoff-8, electrical  ``clkbuf_1_0_0_clk/A``                                                0.04379 ns   0
-==============  =====================  ====================================================================  ===========  ===========
+==============  =====================  ======================================================================  ==========  ===========
+Figure          Source                 Worst pin                                                               Transition  Pins over
+==============  =====================  ======================================================================  ==========  ===========
+data, SS aged   signoff-8, electrical  ``rebuffer61097/Y``                                                     0.06532 ns  0
+data, SS aged   own clock tree check   ``rebuffer61097/Y``                                                     66.6 ps     0 of 449012
+clock, SS aged  own clock tree check   ``_027969__tree_repeater77384/A``                                       48.6 ps     0 of 29225
+clock, TT       signoff-8, clocks      ``g_engine[1].u_engine.g_entry[2].u_entry.descriptor[11]$_DFF_P_/CLK``  28.403 ps   0 of 25458
+data, FF        signoff-8, electrical  ``clkbuf_1_0_0_clk/A``                                                  0.04379 ns  0
+==============  =====================  ======================================================================  ==========  ===========
 
 The own check found 724 data pins with no transition (the first ``_132519_/L``), which it does not count. The
 worst clock pin at SS aged is the input of a repeater that the tree stage put behind a clock gate for registers
@@ -133,14 +133,14 @@ on its estimates. Hold repair covers their inputs, and sign-off's hold passes.
 The port budgets of every mode count from the clock arrival at a reference register, the one whose arrival is
 nearest the mean over the registers of its clock. signoff-8 found these, the same in every mode:
 
-=========  =======  ==========================================================  ===========
-Clock      Corner   Reference clock pin                                         Arrival, ns
-=========  =======  ==========================================================  ===========
-core_clk   SS aged  ``u_write_former.g_result[1].g_entry[2].word[46]$_DFF_P_/CLK``  0.379123
-reg_clk    SS aged  ``u_reg_port.u_open_fifo.g_entry[3].entry[38]$_DFF_P_/CLK``     0.165013
-core_clk   FF       ``u_dispatch.dispatched_count[17]$_DFFE_PP_/CLK``                0.230885
-reg_clk    FF       ``u_reg_port.u_open_fifo.g_entry[3].entry[33]$_DFF_P_/CLK``     0.098097
-=========  =======  ==========================================================  ===========
+========  =======  ==============================================================  ===========
+Clock     Corner   Reference clock pin                                             Arrival, ns
+========  =======  ==============================================================  ===========
+core_clk  SS aged  ``u_write_former.g_result[1].g_entry[2].word[46]$_DFF_P_/CLK``  0.379123
+reg_clk   SS aged  ``u_reg_port.u_open_fifo.g_entry[3].entry[38]$_DFF_P_/CLK``     0.165013
+core_clk  FF       ``u_dispatch.dispatched_count[17]$_DFFE_PP_/CLK``               0.230885
+reg_clk   FF       ``u_reg_port.u_open_fifo.g_entry[3].entry[33]$_DFF_P_/CLK``     0.098097
+========  =======  ==============================================================  ===========
 
 The SDC views name other reference registers, which the layout session picks at the slow corner
 (``g_engine[0].u_engine.u_outcome_fifo.g_entry[10].entry_data[3]`` and ``u_reg_port.u_open_fifo.g_entry[3].entry[67]``).
@@ -149,14 +149,14 @@ The project's clock tree check reads each within 0.6 ps of sign-off's register a
 Sign-off holds every register on a port path within 5% of the period of the mean, 35.7 ps on ``core_clk``
 and 250 ps on ``reg_clk``. Its worst register in each case:
 
-=========  =======  ================================================================  ===========  ========  =================  ==========
-Clock      Corner   Worst port register                                               Arrival, ns  Mean, ns  From the mean, ns  Over
-=========  =======  ================================================================  ===========  ========  =================  ==========
-core_clk   SS aged  ``g_engine[3].u_engine.u_outcome_fifo.next_read_pointer[3]``     0.3655       0.3791    0.013593           0 of 1374
-core_clk   FF       ``g_engine[3].u_engine.u_outcome_fifo.next_read_pointer[3]``     0.2187       0.2309    0.012172           0 of 1374
-reg_clk    SS aged  ``u_reg_port.write_data[6]``                                      0.1664       0.165     0.0013383          0 of 83
-reg_clk    FF       ``u_reg_port.reg_rdata[12]``                                      0.09517      0.0981    0.0029287          0 of 83
-=========  =======  ================================================================  ===========  ========  =================  ==========
+========  =======  ============================================================  ===========  ========  =================  =========
+Clock     Corner   Worst port register                                           Arrival, ns  Mean, ns  From the mean, ns  Over
+========  =======  ============================================================  ===========  ========  =================  =========
+core_clk  SS aged  ``g_engine[3].u_engine.u_outcome_fifo.next_read_pointer[3]``  0.3655       0.3791    0.013593           0 of 1374
+core_clk  FF       ``g_engine[3].u_engine.u_outcome_fifo.next_read_pointer[3]``  0.2187       0.2309    0.012172           0 of 1374
+reg_clk   SS aged  ``u_reg_port.write_data[6]``                                  0.1664       0.165     0.0013383          0 of 83
+reg_clk   FF       ``u_reg_port.reg_rdata[12]``                                  0.09517      0.0981    0.0029287          0 of 83
+========  =======  ============================================================  ===========  ========  =================  =========
 
 The worst register is clocked early, not late. Every scan chain begins and ends on an ungated flop, which the
 tree stage hangs on a port leaf with the other port registers (1,374 registers on 93 port leaves). The

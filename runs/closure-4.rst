@@ -69,20 +69,22 @@ repeated them, both behind clock gates, so no port leaf is below them.
    66.6 ps ... (limit 80), 0 pins over; ... port registers SS 0 of 1457 over, worst -15.5 ps, FF 0 of 1457 over,
    worst -13.5 ps
 
-======================================  ==============  ==============  ==============
-figure, own check or flow's final stage  closure-3       closure-4a      closure-4b
-======================================  ==============  ==============  ==============
-worst port register from the mean, SS   +39.7 ps        +32.4 ps        -15.5 ps
-worst port register from the mean, FF   n/a             +21.4 ps        -13.5 ps
-port leaves, tree stage                 -8.8 to +7.8    -13.2 to +8.7   -12.7 to +6.9
-                                        (before sizing) (before sizing) (after sizing)
-worst clock pin slew, SS aged (own)     n/a             48.5 ps         48.6 ps
-setup WNS, flow, SS aged                +2.1 ps         +15.3 ps        +9.4 ps
-hold WNS, flow, FF                      +5.9 ps         +8.2 ps         +8.2 ps
-======================================  ==============  ==============  ==============
+=======================================  ===============  ===============  ==============
+figure, own check or flow's final stage  closure-3        closure-4a       closure-4b
+=======================================  ===============  ===============  ==============
+worst port register from the mean, SS    +39.7 ps         +32.4 ps         -15.5 ps
+worst port register from the mean, FF    n/a              +21.4 ps         -13.5 ps
+port leaves, tree stage                  -8.8 to +7.8     -13.2 to +8.7    -12.7 to +6.9
+                                         (before sizing)  (before sizing)  (after sizing)
+worst clock pin slew, SS aged (own)      n/a              48.5 ps          48.6 ps
+setup WNS, flow, SS aged                 +2.1 ps          +15.3 ps         +9.4 ps
+hold WNS, flow, FF                       +5.9 ps          +8.2 ps          +8.2 ps
+=======================================  ===============  ===============  ==============
 
 The worst clock pin slew stands 1.4 ps under the limit in the own reading, at the input of a repeater that the
 tree stage put behind a clock gate for registers that a macro cut off from their leaf (the same pin read
-48.5 ps in closure-4a). Sign-off's electrical check has not judged this layout yet.
+48.5 ps in closure-4a). Sign-off's electrical check, which names the worst pin per corner, passed this layout in
+run signoff-7.
 
-Closure-4b is the layout of commit a4bd25f, which a whole sign-off run from a clean checkout judges next.
+Closure-4b is the layout of commit a4bd25f, which the whole run signoff-7 from a clean checkout and the release
+run signoff-8 then judged: SIGNOFF PASS in both.
