@@ -64,6 +64,10 @@ repeated them, both behind clock gates, so no port leaf is below them.
    slow  core_clk east      693    412.0    401.3    429.5      -15.0     35.7
    slow  core_clk north      62    408.0    400.7    421.3      -15.5     35.7
    slow  0 of 1457 port registers over the window
+   fast  core_clk flops   24845    245.4    230.8    278.9
+   fast  core_clk west      627    248.9    242.4    253.3       +7.9     35.7
+   fast  core_clk east      693    242.2    232.1    255.3      -13.3     35.7
+   fast  core_clk north      62    241.1    231.9    251.3      -13.5     35.7
    fast  0 of 1457 port registers over the window
    clock_tree: PASS worst clock pin slew 48.6 ps ... (SS aged, limit 50), 0 pins over; worst data pin slew
    66.6 ps ... (limit 80), 0 pins over; ... port registers SS 0 of 1457 over, worst -15.5 ps, FF 0 of 1457 over,
