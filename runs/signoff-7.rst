@@ -40,8 +40,8 @@ cells (synthesis / placed)        78,243 / 128,828            78,243 / 129,297
 ================================  ==========================  ==========================
 
 The flow's final stage read this layout at setup +9.4 ps and hold +8.2 ps (functional SDC), against sign-off's
-+13.3 ps and +8.3 ps: the flow is 3.9 ps pessimistic in setup and 0.1 ps in hold, within the margins that the ECO
-stage states (setup 4 to 9 ps worse than sign-off, hold within about 1 ps).
++13.3 ps and +8.3 ps: the flow reads setup 3.9 ps and hold 0.1 ps worse than sign-off, in line with the gap that
+the ECO stage's margin comment states (setup 4 to 9 ps worse, hold within about 1 ps).
 
 Passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
 grid, routing, power, ir, drc, lvs, corners, parasitics, electrical, slack, clocks, sdc, constrained,
