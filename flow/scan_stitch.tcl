@@ -73,9 +73,9 @@ puts "Scan: [llength $core_flops] flops on core_clk, [llength $register_flops] o
 # begins with the first ungated flop of its order and ends with the last one, which keeps the ends near the
 # north end of the strip. A strip with fewer than two ungated flops, such as one across the engines' entry
 # registers, which are all gated, takes the missing ends from the ungated flops nearest its north corners
-# that no chain ends on, out of the strips beside it. A synchroniser's first stage may end no chain, because
-# its capture is not repeatable, and it opens none either. Database names keep the backslash before each
-# bracket.
+# that no chain ends on, out of the strips beside it, and gives each of those strips a flop back, so that the
+# chains stay balanced. A synchroniser's first stage may end no chain, because its capture is not repeatable,
+# and it opens none either. Database names keep the backslash before each bracket.
 proc end_eligible {entry} {
   return [expr {[lindex $entry 3] && ![regexp {\.stage\\?\[0\\?\]} [lindex $entry 0]]}]
 }
@@ -115,7 +115,16 @@ proc order_chains {flops count} {
   }
 
   # Ends borrowed for strips without two ungated flops
+  # A borrowed end leaves its own strip one flop short, so the borrowing chain gives that strip its flop
+  # nearest the borrowed one in return, and every chain keeps its length (the chains stay balanced).
+  set home [dict create]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    foreach entry [lindex $orders $chain] {
+      dict set home [lindex $entry 0] $chain
+    }
+  }
   set borrowed 0
+  set returned 0
   for {set chain 0} {$chain < $count} {incr chain} {
     if {[lindex $heads $chain] ne ""} {
       continue
@@ -140,6 +149,34 @@ proc order_chains {flops count} {
       dict set taken [lindex $best 0] 1
       lset ${end}s $chain $best
       incr borrowed
+
+      set home_chain [dict get $home [lindex $best 0]]
+      if {$home_chain != $chain} {
+        set own [lindex $orders $chain]
+        set give -1
+        set give_distance 0
+        set index 0
+        foreach entry $own {
+          if {![dict exists $taken [lindex $entry 0]]} {
+            set distance [expr {abs([lindex $entry 1] - [lindex $best 1]) + abs([lindex $entry 2] - [lindex $best 2])}]
+            if {$give < 0 || $distance < $give_distance} {
+              set give $index
+              set give_distance $distance
+            }
+          }
+          incr index
+        }
+        if {$give < 0} {
+          error "chain $chain has no flop to give chain $home_chain for its end"
+        }
+        set given [lindex $own $give]
+        lset orders $chain [lreplace $own $give $give]
+        set other [lindex $orders $home_chain]
+        set place [lsearch -exact -index 0 $other [lindex $best 0]]
+        lset orders $home_chain [linsert $other $place $given]
+        dict set home [lindex $given 0] $home_chain
+        incr returned
+      }
     }
   }
 
@@ -156,7 +193,8 @@ proc order_chains {flops count} {
     }
     lappend chains [concat [list [lindex $head 0]] $order [list [lindex $tail 0]]]
   }
-  puts "Scan: every chain begins and ends on an ungated flop, $borrowed ends taken from other strips"
+  puts "Scan: every chain begins and ends on an ungated flop, $borrowed ends taken from other strips,\
+    $returned flops given back"
   return $chains
 }
 set chains [concat [order_chains $core_flops $core_chains] [order_chains $register_flops 1]]
