@@ -45,8 +45,10 @@ proc net_pins {block} {
 # Slews keep 5% in hand for the new wires. A clock net that had to detour can come out slower than the
 # tree's estimate, so clock drivers with a pin over 45 ps at SS are sized up first, and those at their
 # largest size get repeaters over 48 ps. The design is extracted again after each round and repaired again
-# while anything fails, up to three rounds.
-for {set round 1} {$round <= 3} {incr round} {
+# while anything fails, up to six rounds: a round that repeats a clock net near the root delays half of the
+# tree, and on one layout (run record closure-5) the setup slack it cost (-20.5 ps) was only repaired two
+# rounds later, after three rounds had ended the stage on it.
+for {set round 1} {$round <= 6} {incr round} {
   set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
   use_derates fast
   set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
