@@ -208,7 +208,9 @@ Scan
 The block has 32 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. The place stage of the flow that built
 signoff-7 put 24,845 scan flops on ``core_clk``, shared by chains 0 to 30 (799 to 803 each; two chains over the
 engines' entry registers, which are all gated, take their ungated ends from the strips beside them), and 613
-on ``reg_clk``, all on chain 31. Every chain begins and ends on an ungated flop. Every scan flop has only an
+on ``reg_clk``, all on chain 31. Every chain begins and ends on an ungated flop. The project's floorplan and scan
+check, which CI runs and ``make signoff`` does not, holds the core chains to one flop apart, so these lengths miss
+it; the flow after the release keeps them at 801 or 802 (run record closure-5). Every scan flop has only an
 inverted output, so a chain of N flops passes its input inverted when N is odd (the chains of 799, 801, 803 and
 613 flops). The project's scan shift check shifted every chain in simulation:
 

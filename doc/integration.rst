@@ -180,7 +180,9 @@ Scan
 
 The block has 32 scan chains, stitched by location in the layout and again in the order of the clock tree. In the
 layout of signoff-8 chains 0 to 30 share the 24,845 flops of ``core_clk``, 799 to 803 each, and chain 31 holds the
-613 flops of ``reg_clk``. No chain crosses a clock domain, and every chain begins and ends on an ungated flop. Chain i runs from ``scan_in[i]`` to
+613 flops of ``reg_clk``, so the longest core chain is one flop longer than a balanced stitching gives (801 or
+802, as the flow after the release stitches them). No chain crosses a clock domain, and every chain begins and
+ends on an ungated flop. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The RTL ties ``scan_out`` low, so a top-level simulation on the RTL sees zeros there, while the
 netlist drives it from the chains.
 

@@ -17,3 +17,6 @@ closure-4a,6d503cc,final,15.3,0,8.2,,,,,flow's figures; chain ends on ungated fl
 closure-4b,a4bd25f,final,9.4,0,8.2,,,129297,,flow's figures; trunk nets only resized in the tree stage; own clock tree check passes: port registers -15.5 ps SS / -13.5 ps FF at worst; clock pin slew 48.6 ps
 signoff-7,a4bd25f,sign-off,13.3,0,8.3,,0,129297,19930,whole run from a clean checkout with --record: SIGNOFF PASS; port skew 13.6 ps (0 of 1374 over); IR 1.64%; power 72.8 mW; mutants 96.7% / 100%
 signoff-8,a4bd25f,sign-off (release),13.3,0,8.3,,0,129297,19930,signoff run --release on the build of signoff-7: SIGNOFF PASS with 28 checks; record equals runs/signoff.csv; release 1.0
+closure-5a,e28e2ff,final,-20.5,-77.7,2.3,,,129055,,flow's figures; balanced scan chains (801 or 802 flops); ECO of three rounds ended on a level-1 clock repeater
+closure-5b,775be3d,final,-0.0,-0.0,8.0,,,129128,,flow's figures; ECO of up to six rounds; own clock tree check passes (port registers -12.6 ps SS / -16.4 ps FF at worst; clock pin slew 47.8 ps); 32 of 32 chains shift
+q14,775be3d,sign-off (slack electrical),6.8,0,7.7,,,,,signoff --only slack electrical on closure-5b: both pass; worst data transition 69.9 ps
