@@ -35,7 +35,7 @@ copies of leaf drivers, or repeaters     3 repeaters             18
 setup WNS, SS aged                       +0.8 ps                 +0.8 ps
 hold WNS, FF                             +6.8 ps                 +3.6 ps
 transition over its limit                0                       0
-equivalence with the RTL                 not run                 proved (eqcheck, scan_en at 0)
+equivalence with the RTL                 not run                 proved, scan_en at 0
 =======================================  ======================  ======================
 
 The first whole run of this layout, signoff-5 (commit 2b63239), ended its netlist checks (rtl, structure,
