@@ -91,7 +91,8 @@ slack and electrical checks on this layout (run q14, ``signoff run --only slack,
 
 CI (``.ci/run``) then passed on a clean clone of commit 775be3d in 23.6 minutes, on a loaded machine: the
 floorplan and scan check (114 of 114), the flow gate, the early sign-off and the equivalence proof. Its final
-DEF and netlist equal those of closure-5b byte for byte. The other sign-off checks, clocks among them, have not
+DEF and netlist equal those of closure-5b byte for byte. ``make handoff`` on the closure-5b build wrote and read
+back every view (GDS, LEF pins, Liberty, netlist with SPEF, SDC: all PASS). The other sign-off checks, clocks among them, have not
 run on this layout, so it is not signed off; release 1.0 stays the layout of commit a4bd25f.
 
 The cause under both runs is the trunk: the tree stage's estimate does not say which trunk nets will come out
