@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/mutant.mk
 
 .PHONY: all test ci bench verify early model signoff release handoff macro_power layout_image
 

@@ -25,3 +25,4 @@ signoff-10,775be3d,sign-off (release),6.8,0,7.7,,0,129128,19992,make release fro
 closure-6,cb04d20,final,2.8,0,7.7,,,,,flow's figures on a development branch: single-load trunk repeaters halfway and macro clock buffers off the row ends; own clock tree check passes but port registers +23.6 ps SS / +19.0 ps FF at worst (an ECO repeater on a level-4 trunk net); not adopted
 q16,cb04d20,sign-off (slack electrical ir power),8.9,0,7.2,,,,,signoff --only slack electrical ir power on closure-6: all pass; IR VSS 1.63% (11.4 mV) against 2.19% on release 1.1
 closure-7,383a872,final,-16.3,-172.9,7.9,,,,,flow's figures on a development branch: closure-6 with at most 45 um between tree cells; tree five levels deeper and 31 ps later; 6 clock pins over 50 ps once routed; ECO ended with 1 over; not closed; not pursued
+mutant-1,0141c06,proof and simulation,,,,,,,,make mutant_evidence: merge proof passes (two bad inputs fail); side by side over 10 bench runs and the stale-slot sequence: 0 differing samples; slot 0 mutant differs (3438 samples)
