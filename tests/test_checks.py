@@ -246,13 +246,28 @@ END DESIGN
 
 
 # Clock tree figures
+def run_clock_tree(layout, constraints, work, *arguments, roles=("slow",)):
+    """The clock tree check on a made-up layout with no macro, which is its own tree stage unless told otherwise."""
+    role_arguments = [word for role in roles for word in ("--role", role)]
+    return run("clock_tree.py", "--def", layout, "--sdc", constraints, "--tree-def", layout, "--macro-clock-pins", 0,
+               *role_arguments, "--work", work, *arguments)
+
+
+def item_verdict(output, name):
+    """Verdict of one line of the check's item table."""
+    lines = [line for line in output.splitlines() if line.startswith(name + " ")]
+    assert len(lines) == 1, output
+    return lines[0].split()[-1]
+
+
 def test_clock_tree_fails_on_weak_clock_driver(tmp_path):
     layout = small_layout(tmp_path / "weak.def", flops=96)
-    code, output = run("clock_tree.py", "--def", layout, "--sdc", CASES / "tiny_clock.sdc", "--role", "slow",
-                       "--work", tmp_path / "work")
+    code, output = run_clock_tree(layout, CASES / "tiny_clock.sdc", tmp_path / "work")
     assert code == 1, output
     assert "clock_tree: FAIL worst clock pin slew" in output
     assert "placement parasitics" in output
+    assert item_verdict(output, "clock pin slew, SS aged") == "FAIL"
+    assert item_verdict(output, "clock pin slew, SS aged, release 1.2 target") == "FAIL"
 
 
 # Flow gate
@@ -342,9 +357,9 @@ END DESIGN
 
 def test_clock_tree_fails_on_late_port_register(tmp_path):
     layout, constraints = port_layout(tmp_path / "late.def", delayed_buffers=4)
-    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
-                       "--work", tmp_path / "work")
+    code, output = run_clock_tree(layout, constraints, tmp_path / "work")
     assert code == 1, output
+    assert item_verdict(output, "port registers from the mean of their clock") == "FAIL"
     assert "0 pins over" in output
     assert "port registers SS 1 of 3 over, worst u_flop_0/CLK +" in output
     assert "ports with a delay west 1 in 0 out, east 0 in 1 out, north 2 in 0 out, south 0 in 0 out" in output
@@ -353,8 +368,7 @@ def test_clock_tree_fails_on_late_port_register(tmp_path):
 
 def test_clock_tree_fails_on_late_scan_input_register(tmp_path):
     layout, constraints = port_layout(tmp_path / "late_scan.def", delayed_buffers=4, late_flop=2)
-    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
-                       "--work", tmp_path / "work")
+    code, output = run_clock_tree(layout, constraints, tmp_path / "work")
     assert code == 1, output
     assert "port registers SS 1 of 3 over, worst u_flop_2/CLK +" in output
     assert "slow  core_clk north       1" in output
@@ -362,26 +376,28 @@ def test_clock_tree_fails_on_late_scan_input_register(tmp_path):
 
 def test_clock_tree_skips_register_behind_held_scan_enable(tmp_path):
     layout, constraints = port_layout(tmp_path / "late_enable.def", delayed_buffers=4, late_flop=3)
-    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
-                       "--work", tmp_path / "work")
-    assert code == 0, output
+    code, output = run_clock_tree(layout, constraints, tmp_path / "work")
     assert "port registers SS 0 of 3 over" in output
+    assert item_verdict(output, "port registers from the mean of their clock") == "pass"
+    # The late flop is no port register, but it still widens the insertion spread past the release target.
+    assert code == 1, output
+    assert item_verdict(output, "core_clk insertion spread, SS aged, release 1.2 target") == "FAIL"
     assert "u_flop_3" not in output
 
 
 def test_clock_tree_passes_balanced_port_registers(tmp_path):
     layout, constraints = port_layout(tmp_path / "balanced.def", delayed_buffers=0)
-    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
-                       "--work", tmp_path / "work")
+    code, output = run_clock_tree(layout, constraints, tmp_path / "work", roles=("slow", "fast"))
     assert code == 0, output
     assert "port registers SS 0 of 3 over" in output
+    assert "clock trunk 0 nets and 0 cells changed since balanced.def" in output
 
 
 def test_clock_tree_fails_on_slow_output_transition(tmp_path):
     layout, constraints = port_layout(tmp_path / "unbuffered.def", delayed_buffers=0, output_buffer=False)
-    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
-                       "--work", tmp_path / "work")
+    code, output = run_clock_tree(layout, constraints, tmp_path / "work")
     assert code == 1, output
+    assert item_verdict(output, "data pin slew, SS aged") == "FAIL"
     assert "slow  worst data pin slew 118.3 ps at hw_valid, 2 of 20 data pins over 80 ps" in output
     assert "(limit 80), 2 pins over; insertion" in output
     assert "port registers SS 0 of 3 over" in output
@@ -392,11 +408,11 @@ def test_clock_tree_fails_on_data_pins_over_a_made_up_limit(tmp_path):
     limits.write_text((ROOT / "signoff" / "rre.limits.toml").read_text().replace("max_slew_ns = 0.080",
                                                                                   "max_slew_ns = 0.001"))
     layout, constraints = port_layout(tmp_path / "balanced.def", delayed_buffers=0)
-    code, output = run("clock_tree.py", "--def", layout, "--sdc", constraints, "--role", "slow",
-                       "--limits", limits, "--work", tmp_path / "work")
+    code, output = run_clock_tree(layout, constraints, tmp_path / "work", "--limits", limits)
     assert code == 1, output
     assert "clock_tree: FAIL" in output
-    assert "0 pins over; worst data pin slew" in output and "(limit 1)" in output
+    assert item_verdict(output, "data pin slew, SS aged") == "FAIL"
+    assert "0 pins over the limit and 0 over the target; worst data pin slew" in output and "(limit 1)" in output
     assert "data pins over 1 ps" in output
 
 
@@ -414,11 +430,15 @@ utilization 61.20
 clock_pins 8
 slew_worst 21.40 u_flop_0/CLK
 slew_over 0
+slew_over_target 0
 data_pins 30
 data_worst 35.10 u_flop_1/QN
 data_over 0
 data_untimed 2 u_flop_0/SE
 latency core_clk register 8 40.00 41.00 44.00 45.00
+early_mean core_clk 8 40.500
+macro_clock u_macro/wclk core_clk 10.00
+macro_clock u_macro/rclk core_clk 12.00
 period core_clk 714.00
 """
 
@@ -435,7 +455,8 @@ def test_figures_parser_reads_data_slew(tmp_path):
 
 @pytest.mark.parametrize("change", [("data_over 0", "data_over 0 12"), ("data_worst 35.10", "data_worst none"),
                                     ("data_pins 30\n", "data_pin 30\n"), ("data_over 0\n", ""),
-                                    ("data_over 0", "data_over 0.5")])
+                                    ("data_over 0", "data_over 0.5"), ("slew_over_target 0\n", ""),
+                                    ("rclk core_clk 12.00", "rclk 12.00"), ("early_mean core_clk 8", "early_mean core_clk")])
 def test_figures_parser_fails_on_unparsed_or_missing_line(tmp_path, change):
     sys.path.insert(0, str(CHECKS))
     import clock_tree
@@ -479,3 +500,219 @@ def test_port_register_window_passes_30_ps_off_the_mean():
     _means, _rows, ranked, over = clock_tree.judge_port_registers(arrivals, sides, periods)
     assert over == []
     assert ranked[0].pin == "u_register_1/CLK"
+
+
+# Release 1.2 targets and macro clock lead, on made-up figures
+def made_up_figures(tmp_path, *changes):
+    sys.path.insert(0, str(CHECKS))
+    import clock_tree
+    text = FIGURES
+    for change in changes:
+        assert change[0] in text
+        text = text.replace(*change)
+    path = tmp_path / "figures.txt"
+    path.write_text(text)
+    return clock_tree, clock_tree.read_figures(path)
+
+
+def test_release_targets_pass_small_figures(tmp_path):
+    clock_tree, figures = made_up_figures(tmp_path)
+    items = clock_tree.release_items(figures)
+    assert [item.passed for item in items] == [True, True]
+    assert items[1].result == "1.0 ps"
+
+
+def test_release_targets_fail_on_46_ps_clock_slew(tmp_path):
+    clock_tree, figures = made_up_figures(tmp_path, ("slew_worst 21.40", "slew_worst 46.00"),
+                                          ("slew_over_target 0", "slew_over_target 3"))
+    slew, spread = clock_tree.release_items(figures)
+    assert not slew.passed and slew.result == "46.0 ps, 3 pins over"
+    assert spread.passed
+
+
+def test_release_targets_fail_on_86_ps_insertion_spread(tmp_path):
+    clock_tree, figures = made_up_figures(tmp_path, ("44.00 45.00", "44.00 130.00"))
+    slew, spread = clock_tree.release_items(figures)
+    assert slew.passed
+    assert not spread.passed and spread.result == "86.0 ps"
+
+
+def test_macro_lead_passes_macros_ahead_of_the_registers(tmp_path):
+    clock_tree, figures = made_up_figures(tmp_path)
+    mean, leads, unclocked, passed = clock_tree.judge_macro_leads(figures, expected=2)
+    assert mean == pytest.approx(40.5)
+    assert leads == [(pytest.approx(28.5), "u_macro/rclk"), (pytest.approx(30.5), "u_macro/wclk")]
+    assert unclocked == [] and passed
+
+
+@pytest.mark.parametrize("changes, expected", [([("rclk core_clk 12.00", "rclk core_clk 20.00")], 2),
+                                               ([("rclk core_clk 12.00", "rclk none none")], 2),
+                                               ([("rclk core_clk 12.00", "rclk reg_clk 12.00")], 2),
+                                               ([], 3)], ids=["short", "unclocked", "other_clock", "missing"])
+def test_macro_lead_fails_short_unclocked_or_missing_pin(tmp_path, changes, expected):
+    clock_tree, figures = made_up_figures(tmp_path, *changes)
+    _mean, _leads, _unclocked, passed = clock_tree.judge_macro_leads(figures, expected=expected)
+    assert not passed
+
+
+def macro_layout(path, delayed_buffers):
+    """Eight flops behind a chain of delay buffers, with one delay-line macro clocked ahead of the chain
+    (u_macro_early) and one on the flops' own net (u_macro_late)."""
+    rows = "".join(f"ROW ROW_{row} asap7sc7p5t 0 {270 * row} {'N' if row % 2 == 0 else 'FS'} DO 1000 BY 1 "
+                   f"STEP 54 0 ;\n" for row in range(166))
+    components = ["    - u_driver BUFx12f_ASAP7_75t_R + PLACED ( 9180 25920 ) N ;",
+                  "    - u_macro_early fakeregfile_64x64 + FIXED ( 0 0 ) N ;",
+                  "    - u_macro_late fakeregfile_64x64 + FIXED ( 30240 0 ) N ;"]
+    components += [f"    - u_delay_{index} BUFx4_ASAP7_75t_R + PLACED ( {10800 + 1080 * index} 25920 ) N ;"
+                   for index in range(delayed_buffers - 1)]
+    components.append(f"    - u_delay_{delayed_buffers - 1} BUFx12f_ASAP7_75t_R + PLACED ( 24840 25920 ) N ;")
+    components += [f"    - u_flop_{index} DFFHQNx1_ASAP7_75t_L + PLACED ( {20520 + 1080 * index} 27000 ) N ;"
+                   for index in range(8)]
+    chain = ["clock_root"] + [f"clock_delay_{index}" for index in range(delayed_buffers)]
+    nets = ["    - clk ( PIN clk ) ( u_driver A ) + USE CLOCK ;",
+            "    - clock_root ( u_driver Y ) ( u_delay_0 A ) ( u_macro_early wclk ) ( u_macro_early rclk ) + USE CLOCK ;"]
+    for index in range(delayed_buffers):
+        loads = (f"( u_delay_{index + 1} A )" if index + 1 < delayed_buffers else
+                 "".join(f"( u_flop_{flop} CLK ) " for flop in range(8)) + "( u_macro_late wclk ) ( u_macro_late rclk )")
+        nets.append(f"    - {chain[index + 1]} ( u_delay_{index} Y ) {loads} + USE CLOCK ;")
+    path.write_text(f"""VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rre ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 54000 45000 ) ;
+{rows}COMPONENTS {len(components)} ;
+{chr(10).join(components)}
+END COMPONENTS
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 0 5400 ) E ;
+END PINS
+NETS {len(nets)} ;
+{chr(10).join(nets)}
+END NETS
+END DESIGN
+""")
+    return path
+
+
+def test_clock_tree_fails_on_macro_clocked_with_the_registers(tmp_path):
+    layout = macro_layout(tmp_path / "macros.def", delayed_buffers=6)
+    code, output = run_clock_tree(layout, CASES / "tiny_clock.sdc", tmp_path / "work", "--macro-clock-pins", 4,
+                                  roles=("slow", "fast"))
+    assert code == 1, output
+    assert "4 macro clock pins found, 4 expected; 2 lead by less than 25 ps, 0 have no core_clk arrival" in output
+    leads = {}
+    for line in output.splitlines():
+        words = line.split()
+        if len(words) == 3 and words[2].startswith("u_macro_"):
+            leads[words[2]] = float(words[0])
+    assert sorted(leads) == ["u_macro_early/rclk", "u_macro_early/wclk", "u_macro_late/rclk", "u_macro_late/wclk"]
+    assert all(leads[f"u_macro_early/{pin}"] >= 25.0 for pin in ("wclk", "rclk")), output
+    assert all(leads[f"u_macro_late/{pin}"] < 25.0 for pin in ("wclk", "rclk")), output
+    assert item_verdict(output, "macro clock lead on the mean core_clk register, FF") == "FAIL"
+    assert item_verdict(output, "clock trunk as built in the tree stage") == "pass"
+
+
+# Clock trunk against the tree stage
+def trunk_layout(path, repeater=False, moved=None, masters=None, leaf_buffer=False):
+    """u_root drives u_left and u_right on net clock_root, and each of them drives four flops.
+
+    repeater puts u_repeater between u_root and both branches, moved shifts a cell by one site, masters
+    swaps the master of the cells that it names and leaf_buffer puts u_leaf_buffer ahead of u_left's flops.
+    """
+    masters = masters or {}
+    places = {"u_root": (540, 5400), "u_left": (10800, 5400), "u_right": (32400, 5400)}
+    cells = {"u_root": "BUFx4_ASAP7_75t_R", "u_left": "BUFx2_ASAP7_75t_R", "u_right": "BUFx2_ASAP7_75t_R"}
+    if repeater:
+        places["u_repeater"] = (21600, 5400)
+        cells["u_repeater"] = "BUFx4_ASAP7_75t_R"
+    if leaf_buffer:
+        places["u_leaf_buffer"] = (11880, 5400)
+        cells["u_leaf_buffer"] = "BUFx2_ASAP7_75t_R"
+    for index in range(8):
+        places[f"u_flop_{index}"] = (8640 + 1080 * index + (12960 if index >= 4 else 0), 1080)
+        cells[f"u_flop_{index}"] = "SDFHx1_ASAP7_75t_L"
+    if moved:
+        places[moved] = (places[moved][0] + 54, places[moved][1])
+    components = [f"    - {name} {masters.get(name, master)} + PLACED ( {places[name][0]} {places[name][1]} ) N ;"
+                  for name, master in cells.items()]
+    left_flops = "".join(f"( u_flop_{index} CLK ) " for index in range(4))
+    right_flops = "".join(f"( u_flop_{index} CLK ) " for index in range(4, 8))
+    nets = ["    - clk ( PIN clk ) ( u_root A ) + USE CLOCK ;"]
+    if repeater:
+        nets += ["    - clock_root ( u_root Y ) ( u_repeater A ) + USE CLOCK ;",
+                 "    - clock_repeated ( u_repeater Y ) ( u_left A ) ( u_right A ) + USE CLOCK ;"]
+    else:
+        nets.append("    - clock_root ( u_root Y ) ( u_left A ) ( u_right A ) + USE CLOCK ;")
+    if leaf_buffer:
+        nets += ["    - clock_left ( u_left Y ) ( u_leaf_buffer A ) + USE CLOCK ;",
+                 f"    - clock_left_buffered ( u_leaf_buffer Y ) {left_flops}+ USE CLOCK ;"]
+    else:
+        nets.append(f"    - clock_left ( u_left Y ) {left_flops}+ USE CLOCK ;")
+    nets.append(f"    - clock_right ( u_right Y ) {right_flops}+ USE CLOCK ;")
+    rows = "".join(f"ROW ROW_{row} asap7sc7p5t 0 {270 * row} {'N' if row % 2 == 0 else 'FS'} DO 1000 BY 1 "
+                   f"STEP 54 0 ;\n" for row in range(40))
+    path.write_text(f"""VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rre ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 54000 10800 ) ;
+{rows}COMPONENTS {len(components)} ;
+{chr(10).join(components)}
+END COMPONENTS
+PINS 1 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER M4 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 0 5400 ) E ;
+END PINS
+NETS {len(nets)} ;
+{chr(10).join(nets)}
+END NETS
+END DESIGN
+""")
+    return path
+
+
+@pytest.mark.parametrize("layout, expected", [
+    ({"masters": {"u_root": "BUFx12f_ASAP7_75t_L", "u_left": "BUFx4f_ASAP7_75t_SL"}}, set()),
+    ({"repeater": True}, {("gained", "clock_root", "u_repeater"), ("new net", "clock_repeated", ""),
+                          ("lost", "clock_root", "u_left"), ("lost", "clock_root", "u_right")}),
+    ({"moved": "u_right"}, {("moved", "clock_root", "u_right")}),
+    ({"masters": {"u_left": "INVx2_ASAP7_75t_R"}}, {("changed function", "clock_root", "u_left")}),
+    ({"leaf_buffer": True}, {("new net", "clock_left", ""), ("gained", "clock_left", "u_leaf_buffer")}),
+], ids=["resized", "repeater", "moved", "function", "leaf_buffer"])
+def test_frozen_trunk_allows_resizing_only(tmp_path, layout, expected):
+    sys.path.insert(0, str(CHECKS))
+    import clock_tree
+    tree = trunk_layout(tmp_path / "tree.def")
+    checked = trunk_layout(tmp_path / "checked.def", **layout)
+    tree_trunk, checked_trunk, changes = clock_tree.frozen_trunk(tree, checked, clock_tree.default_platform())
+    assert sorted(tree_trunk) == ["clk", "clock_root"]
+    assert {(change.change, change.net, change.cell) for change in changes} == expected
+
+
+def test_clock_tree_fails_on_repeater_added_after_the_tree(tmp_path):
+    tree = trunk_layout(tmp_path / "tree.def")
+    checked = trunk_layout(tmp_path / "repeated.def", repeater=True)
+    code, output = run_clock_tree(checked, CASES / "tiny_clock.sdc", tmp_path / "work", "--tree-def", tree)
+    assert code == 1, output
+    assert "clock trunk: 2 trunk nets in the tree stage (tree.def), 3 in repeated.def; 2 nets and 3 cells changed" in output
+    assert "  clock_root: gained u_repeater (BUFx4_ASAP7_75t_R at (21.600, 5.400) N)" in output
+    assert "  clock_repeated: new net (not in the tree stage)" in output
+    assert "  clock_root: lost u_left (BUFx2_ASAP7_75t_R)" in output
+    assert "changed trunk cells (3): u_repeater, u_left, u_right" in output
+    assert item_verdict(output, "clock trunk as built in the tree stage") == "FAIL"
+    assert item_verdict(output, "clock pin slew, SS aged, release 1.2 target") == "pass"
+
+
+def test_clock_tree_cannot_run_without_tree_stage(tmp_path):
+    layout = trunk_layout(tmp_path / "checked.def")
+    code, output = run_clock_tree(layout, CASES / "tiny_clock.sdc", tmp_path / "work",
+                                  "--tree-def", tmp_path / "4_cts.def")
+    assert code == 2, output
+    assert "tree stage DEF" in output and "is missing or empty" in output

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock tree figures of a rre layout, the long-life transition limits at the slow corner and port register skew."""
+"""Clock tree figures of a rre layout, the long-life transition limits at the slow corner, port register skew,
+macro clock lead and the clock trunk against the tree stage."""
 
 import argparse
 import re
@@ -7,7 +8,8 @@ import tomllib
 from collections import defaultdict, namedtuple
 from pathlib import Path
 
-from common import CannotRun, default_platform, need_file, run_check, run_tool, verdict
+from common import (CELL_SUFFIX, CannotRun, default_platform, need_file, platform_lefs, read_components, read_nets,
+                    read_units, run_check, run_tool, verdict)
 
 CHECKS_DIR = Path(__file__).resolve().parent
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
@@ -16,12 +18,32 @@ SIDES = ("west", "east", "north", "south")
 # Port registers must be clocked within this share of the period of the mean flop arrival of their clock
 PORT_WINDOW_SHARE = 0.05
 
+# Targets of release 1.2, tighter than the specification's limits, which stay judged as well
+RELEASE_CLOCK_SLEW_PS = 45.0
+RELEASE_SPREAD_PS = 78.0
+
+# Every macro clock pin must lead the mean core_clk register by this much at FF. The tree aims at 40 ps.
+MACRO_LEAD_PS = 25.0
+LEAD_CLOCK = "core_clk"
+
+# clk of the 12 single-port macros, wclk and rclk of the 9 delay-line macros, at four engines
+MACRO_CLOCK_PINS = 30
+
+# Loads that keep a clock net in the trunk, as the flow's tree stage classes them
+TRUNK_LOAD_PREFIXES = ("BUF", "INV", "HB")
+LISTED_CHANGES = 20
+CHANGE_ORDER = ("missing", "gained", "new net", "lost", "changed function", "moved")
+
 PortRegister = namedtuple("PortRegister", "distance offset pin clock arrival sides")
+TrunkChange = namedtuple("TrunkChange", "net change cell detail")
+Item = namedtuple("Item", "name bar result passed")
 
 # Words after the key on each line of the figures file
-FIGURE_WORDS = {"parasitics": 1, "utilization": 1, "clock_pins": 1, "slew_worst": 2, "slew_over": 1, "data_pins": 1,
-                "data_worst": 2, "data_over": 1, "data_untimed": 2, "latency": 7, "period": 2}
-COUNT_FIGURES = {"clock_pins", "slew_over", "data_pins", "data_over", "data_untimed"}
+FIGURE_WORDS = {"parasitics": 1, "utilization": 1, "clock_pins": 1, "slew_worst": 2, "slew_over": 1,
+                "slew_over_target": 1, "data_pins": 1, "data_worst": 2, "data_over": 1, "data_untimed": 2, "latency": 7,
+                "period": 2, "early_mean": 3, "macro_clock": 3}
+COUNT_FIGURES = {"clock_pins", "slew_over", "slew_over_target", "data_pins", "data_over", "data_untimed"}
+REPEATED_FIGURES = {"latency", "period", "early_mean", "macro_clock"}
 
 
 def read_limits(path):
@@ -59,7 +81,7 @@ def has_routed_wire(def_path):
 
 
 def read_figures(path):
-    figures = {"latency": []}
+    figures = {"latency": [], "periods": {}, "early_means": {}, "macro_clocks": []}
     for line in need_file(path, "figures").read_text().splitlines():
         words = line.split()
         if not words:
@@ -72,7 +94,13 @@ def read_figures(path):
                 early_min, early_max, late_min, late_max = (float(value) for value in words[4:8])
                 figures["latency"].append((clock, kind, count, early_min, early_max, late_min, late_max))
             elif words[0] == "period":
-                figures.setdefault("periods", {})[words[1]] = float(words[2])
+                figures["periods"][words[1]] = float(words[2])
+            elif words[0] == "early_mean":
+                figures["early_means"][words[1]] = (int(words[2]), float(words[3]))
+            elif words[0] == "macro_clock":
+                clocks = [] if words[2] == "none" else words[2].split(",")
+                early = None if words[3] == "none" else float(words[3])
+                figures["macro_clocks"].append((words[1], clocks, early))
             elif words[0] in COUNT_FIGURES:
                 int(words[1])
                 figures[words[0]] = words[1:]
@@ -82,7 +110,7 @@ def read_figures(path):
                 figures[words[0]] = words[1:]
         except ValueError:
             raise CannotRun(f"{path}: unparsed line: {line}")
-    missing = [key for key in FIGURE_WORDS if key not in ("latency", "period") and key not in figures]
+    missing = [key for key in FIGURE_WORDS if key not in REPEATED_FIGURES and key not in figures]
     if missing:
         raise CannotRun(f"{path} has no {', '.join(missing)}")
     return figures
@@ -163,9 +191,187 @@ def read_skews(path):
     return skews
 
 
+def judge_macro_leads(figures, expected=MACRO_CLOCK_PINS, clock=LEAD_CLOCK, bar=MACRO_LEAD_PS):
+    """Lead of every macro clock pin over the mean early arrival of the clock's registers.
+
+    Returns the mean, the pins as (lead, pin) from the smallest lead up, the pins that the clock does not reach
+    and whether every one of the expected pins was found with a lead of at least the bar.
+    """
+    if clock not in figures["early_means"]:
+        raise CannotRun(f"no early arrival of the {clock} registers")
+    mean = figures["early_means"][clock][1]
+    leads = []
+    unclocked = []
+    for pin, clocks, early in figures["macro_clocks"]:
+        if clock in clocks and early is not None:
+            leads.append((mean - early, pin))
+        else:
+            unclocked.append(pin)
+    leads.sort()
+    passed = len(figures["macro_clocks"]) == expected and not unclocked and all(lead >= bar for lead, _ in leads)
+    return mean, leads, unclocked, passed
+
+
+def insertion_spread(figures, clock=LEAD_CLOCK):
+    """Latest minus earliest late arrival at the clock's register clock pins."""
+    for row_clock, kind, _count, _early_min, _early_max, late_min, late_max in figures["latency"]:
+        if row_clock == clock and kind == "register":
+            return late_max - late_min
+    raise CannotRun(f"no {clock} register clock pin has an arrival")
+
+
+def release_items(figures):
+    """Items of the release 1.2 targets on the figures of the slow corner."""
+    worst = float(figures["slew_worst"][0])
+    spread = insertion_spread(figures)
+    return [Item("clock pin slew, SS aged, release 1.2 target", f"{RELEASE_CLOCK_SLEW_PS:g} ps",
+                 f"{worst:.1f} ps, {figures['slew_over_target'][0]} pins over", worst <= RELEASE_CLOCK_SLEW_PS),
+            Item(f"{LEAD_CLOCK} insertion spread, SS aged, release 1.2 target", f"{RELEASE_SPREAD_PS:g} ps",
+                 f"{spread:.1f} ps", spread <= RELEASE_SPREAD_PS)]
+
+
+def read_pin_directions(paths):
+    """Direction of every pin of every LEF macro, as (master, pin) to INPUT, OUTPUT or INOUT."""
+    directions = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in need_file(path, "LEF").read_text(errors="replace").splitlines():
+            words = line.replace(";", " ").split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                master, pin = words[1], None
+            elif words[0] == "PIN" and master:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                directions[(master, pin)] = words[1]
+            elif words[0] == "END" and words[1] == pin:
+                pin = None
+    return directions
+
+
+def trunk_nets(components, nets, directions):
+    """Clock nets whose loads are all buffer or inverter inputs, each with the cells that it connects.
+
+    A load is a cell's input pin, so the driver and a port pin do not count, and a net with no load is no trunk.
+    """
+    trunk = {}
+    for name, net in nets.items():
+        if net["use"] != "CLOCK":
+            continue
+        cells = set()
+        loads = 0
+        leaf = False
+        for instance, pin in net["connections"]:
+            if instance == "PIN":
+                continue
+            if instance not in components:
+                raise CannotRun(f"net {name} connects {instance}, which is not a component")
+            master = components[instance][0]
+            if (master, pin) not in directions:
+                raise CannotRun(f"no LEF gives the direction of pin {pin} of {master} (net {name})")
+            cells.add(instance)
+            if directions[(master, pin)] != "INPUT":
+                continue
+            loads += 1
+            if not master.startswith(TRUNK_LOAD_PREFIXES):
+                leaf = True
+        if loads and not leaf:
+            trunk[name] = cells
+    return trunk
+
+
+def cell_function(master):
+    """Master name without drive strength and threshold flavour, so BUFx12f and BUFx16f keep one function."""
+    name = CELL_SUFFIX.sub("", master)
+    if name.startswith(("BUF", "HB")):
+        return "buffer"
+    if name.startswith("INV"):
+        return "inverter"
+    return re.sub(r"x[0-9p]+[A-Za-z]*$", "", name)
+
+
+def judge_frozen_trunk(tree, checked, directions, units):
+    """Changes to the clock trunk from the tree stage to the checked layout.
+
+    tree and checked are (components, nets) of the two layouts. Every trunk net of the tree stage must keep its
+    cells, each at its place and with its function, and the checked layout must have no other trunk net.
+    Resizing a cell keeps its function, so it is no change.
+    """
+    tree_components, tree_nets = tree
+    components, nets = checked
+    tree_trunk = trunk_nets(tree_components, tree_nets, directions)
+    checked_trunk = trunk_nets(components, nets, directions)
+
+    def place(location):
+        if location is None:
+            return "unplaced"
+        x, y, orientation = location
+        return f"({x / units:.3f}, {y / units:.3f}) {orientation}"
+
+    changes = []
+    seen = set()
+
+    def note(net, change, cell, detail):
+        key = (change, cell or net)
+        if key not in seen:
+            seen.add(key)
+            changes.append(TrunkChange(net, change, cell, detail))
+
+    for name, cells in tree_trunk.items():
+        if name not in nets:
+            note(name, "missing", "", "no such net in the checked layout")
+            continue
+        present = {instance for instance, _pin in nets[name]["connections"] if instance != "PIN"}
+        for cell in present - cells:
+            master, _, location = components.get(cell, ("not a component", None, None))
+            note(name, "gained", cell, f"{master} at {place(location)}")
+        for cell in cells - present:
+            note(name, "lost", cell, tree_components[cell][0])
+        for cell in cells & present:
+            before_master, _, before = tree_components[cell]
+            after_master, _, after = components.get(cell, ("not a component", None, None))
+            if cell_function(before_master) != cell_function(after_master):
+                note(name, "changed function", cell, f"{before_master} to {after_master}")
+            if before != after:
+                note(name, "moved", cell, f"from {place(before)} to {place(after)}")
+
+    # Cells of a new trunk net that no trunk net of the tree stage had are gained as well
+    tree_cells = set().union(*tree_trunk.values())
+    for name in set(checked_trunk) - set(tree_trunk):
+        if name not in tree_nets:
+            note(name, "new net", "", "not in the tree stage")
+        elif tree_nets[name]["use"] == "CLOCK":
+            note(name, "new net", "", "a leaf net in the tree stage")
+        else:
+            note(name, "new net", "", "not a clock net in the tree stage")
+        for cell in checked_trunk[name] - tree_cells:
+            master, _, location = components[cell]
+            note(name, "gained", cell, f"{master} at {place(location)}")
+    changes.sort(key=lambda change: (CHANGE_ORDER.index(change.change), change.net, change.cell))
+    return tree_trunk, checked_trunk, changes
+
+
+def frozen_trunk(tree_path, def_path, platform):
+    directions = read_pin_directions(platform_lefs(platform))
+    units = read_units(def_path)
+    if read_units(tree_path) != units:
+        raise CannotRun(f"{tree_path} and {def_path} have different DEF units")
+    tree = (read_components(tree_path), read_nets(tree_path))
+    checked = (read_components(def_path), read_nets(def_path))
+    tree_trunk, checked_trunk, changes = judge_frozen_trunk(tree, checked, directions, units)
+    if not tree_trunk:
+        raise CannotRun(f"{tree_path} has no clock trunk net")
+    return tree_trunk, checked_trunk, changes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default="build/rre/final.def")
+    parser.add_argument("--tree-def", default="build/rre/4_cts.def", help="layout of the tree stage")
+    parser.add_argument("--macro-clock-pins", type=int, default=MACRO_CLOCK_PINS,
+                        help="macro clock pins that the layout must have")
     parser.add_argument("--sdc", default="constraints/rre_func.sdc")
     parser.add_argument("--longlife-dir", default="build/rre/longlife")
     parser.add_argument("--limits", default="signoff/rre.limits.toml")
@@ -189,6 +395,10 @@ def main():
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
+    # Trunk against the tree stage, before the long timing runs
+    tree_path = need_file(arguments.tree_def, "tree stage DEF").resolve()
+    tree_trunk, checked_trunk, trunk_changes = frozen_trunk(tree_path, def_path, arguments.platform)
+
     roles = arguments.role or ["slow", "fast"]
     results = {}
     ports = {}
@@ -210,6 +420,7 @@ def main():
             "PARASITICS": parasitics,
             "SPEF_FILE": str(need_file(spef_files[role], "SPEF").resolve()) if parasitics == "spef" else "",
             "CLOCK_SLEW_PS": str(limit_ps),
+            "CLOCK_SLEW_TARGET_PS": str(RELEASE_CLOCK_SLEW_PS),
             "DATA_SLEW_PS": str(data_limit_ps),
             "OUT_FIGURES": str(figures_path),
             "OUT_SKEW": str(skew_path),
@@ -270,6 +481,59 @@ def main():
             print(f"  {entry.offset:+7.1f} ps  at {entry.arrival:6.1f} ps  {entry.clock:8s} {entry.sides:10s} "
                   f"{entry.pin}")
 
+    # Macro clock lead at FF
+    lead_name = f"macro clock lead on the mean {LEAD_CLOCK} register, FF"
+    lead_bar = f"{MACRO_LEAD_PS:g} ps"
+    if "fast" not in results:
+        lead_item = Item(lead_name, lead_bar, "not judged, FF was not run", False)
+        lead_text = "macro clock lead not judged (FF was not run)"
+    else:
+        fast = results["fast"][0]
+        mean, leads, unclocked, leads_passed = judge_macro_leads(fast, arguments.macro_clock_pins)
+        found = len(leads) + len(unclocked)
+        short = [pin for lead, pin in leads if lead < MACRO_LEAD_PS]
+        print(f"macro clock lead at FF: mean early arrival of the {fast['early_means'][LEAD_CLOCK][0]} {LEAD_CLOCK} "
+              f"register clock pins {mean:.1f} ps, less the early arrival of the macro clock pin")
+        if found:
+            print(f"  {'lead':>7s} {'early':>7s}  pin")
+        for lead, pin in leads:
+            print(f"  {lead:+7.1f} {mean - lead:7.1f}  {pin}")
+        for pin in unclocked:
+            print(f"  {'none':>7s} {'':7s}  {pin} (no {LEAD_CLOCK} arrival)")
+        print(f"{found} macro clock pins found, {arguments.macro_clock_pins} expected; {len(short)} lead by less than "
+              f"{MACRO_LEAD_PS:g} ps, {len(unclocked)} have no {LEAD_CLOCK} arrival")
+        if leads:
+            result = f"smallest {leads[0][0]:+.1f} ps, {len(short)} of {found} under"
+            lead_text = (f"macro clock lead smallest {leads[0][0]:+.1f} ps at {leads[0][1]} (FF, bar {lead_bar}), "
+                         f"{len(short)} of {found} pins under")
+        else:
+            result = "no macro clock pin"
+            lead_text = "no macro clock pin"
+        if found != arguments.macro_clock_pins or unclocked:
+            result += f", {found} found of {arguments.macro_clock_pins}, {len(unclocked)} unclocked"
+            lead_text += f", {found} found of {arguments.macro_clock_pins}, {len(unclocked)} with no arrival"
+        lead_item = Item(lead_name, lead_bar, result, leads_passed)
+
+    # Trunk against the tree stage
+    changed_nets = list(dict.fromkeys(change.net for change in trunk_changes))
+    changed_cells = list(dict.fromkeys(change.cell for change in trunk_changes if change.cell))
+    print(f"clock trunk: {len(tree_trunk)} trunk nets in the tree stage ({tree_path.name}), {len(checked_trunk)} in "
+          f"{def_path.name}; {len(changed_nets)} nets and {len(changed_cells)} cells changed")
+    for change in trunk_changes[:LISTED_CHANGES]:
+        cell = f" {change.cell}" if change.cell else ""
+        print(f"  {change.net}: {change.change}{cell} ({change.detail})")
+    if len(trunk_changes) > LISTED_CHANGES:
+        print(f"  and {len(trunk_changes) - LISTED_CHANGES} more changes")
+    if trunk_changes:
+        print(f"changed trunk nets ({len(changed_nets)}): {', '.join(changed_nets[:LISTED_CHANGES])}"
+              + (", ..." if len(changed_nets) > LISTED_CHANGES else ""))
+        print(f"changed trunk cells ({len(changed_cells)}): {', '.join(changed_cells[:LISTED_CHANGES])}"
+              + (", ..." if len(changed_cells) > LISTED_CHANGES else ""))
+    trunk_item = Item("clock trunk as built in the tree stage", "no change",
+                      f"{len(changed_nets)} nets, {len(changed_cells)} cells changed", not trunk_changes)
+    trunk_text = (f"clock trunk {len(changed_nets)} nets and {len(changed_cells)} cells changed since "
+                  f"{tree_path.name}")
+
     # Verdict at the slow corner, aged
     if "slow" not in results:
         raise CannotRun("the clock slew limit is judged at the slow corner, which was not run")
@@ -309,13 +573,29 @@ def main():
             ports_passed = False
         else:
             port_texts.append(f"{tag} 0 of {len(ranked)} over, worst {ranked[0].offset:+.1f} ps")
-    figure = (f"worst clock pin slew {worst:.1f} ps at {pin} (SS aged, limit {limit_ps:g}), "
-              f"{figures['slew_over'][0]} pins over; worst data pin slew {data_worst:.1f} ps at "
+
+    # Items
+    spread = insertion_spread(figures)
+    items = [Item("clock pin slew, SS aged", f"{limit_ps:g} ps", f"{worst:.1f} ps, {figures['slew_over'][0]} pins over",
+                  worst <= limit_ps),
+             Item("data pin slew, SS aged", f"{data_limit_ps:g} ps", f"{data_worst:.1f} ps, {data_over} pins over",
+                  data_over == 0),
+             Item("port registers from the mean of their clock", f"{100 * PORT_WINDOW_SHARE:g}% of period",
+                  ", ".join(f"{CORNER_TAGS[role]} {len(over)} of {len(ranked)} over"
+                            for role, (ranked, over) in judged.items()), ports_passed),
+             *release_items(figures), lead_item, trunk_item]
+    print(f"{'item':58s} {'bar':>14s}  {'result':40s} verdict")
+    for item in items:
+        print(f"{item.name:58s} {item.bar:>14s}  {item.result:40s} {'pass' if item.passed else 'FAIL'}")
+
+    figure = (f"worst clock pin slew {worst:.1f} ps at {pin} (SS aged, limit {limit_ps:g}, target "
+              f"{RELEASE_CLOCK_SLEW_PS:g}), {figures['slew_over'][0]} pins over the limit and "
+              f"{figures['slew_over_target'][0]} over the target; worst data pin slew {data_worst:.1f} ps at "
               f"{figures['data_worst'][1]} (limit {data_limit_ps:g}), {data_over} pins over; "
-              f"insertion {insertion}; setup skew {skew_text}; "
-              f"port registers {', '.join(port_texts)}; "
+              f"insertion {insertion}, {LEAD_CLOCK} spread {spread:.1f} ps (target {RELEASE_SPREAD_PS:g}); "
+              f"setup skew {skew_text}; port registers {', '.join(port_texts)}; {lead_text}; {trunk_text}; "
               f"utilization {float(figures['utilization'][0]):.1f}%; {parasitics} parasitics")
-    return verdict("clock_tree", worst <= limit_ps and data_over == 0 and ports_passed, figure)
+    return verdict("clock_tree", all(item.passed for item in items), figure)
 
 
 if __name__ == "__main__":

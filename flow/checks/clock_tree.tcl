@@ -1,5 +1,5 @@
 # Clock tree figures of a layout at one corner role: skew, insertion delay, clock and data pin slew,
-# utilization, port registers
+# utilization, port registers, macro clock pins
 
 set platform $::env(PLATFORM_DIR)
 set tag $::env(CORNER_TAG)
@@ -72,7 +72,9 @@ set slew_count 0
 set slew_worst 0.0
 set slew_pin none
 set slew_limit $::env(CLOCK_SLEW_PS)
+set slew_target $::env(CLOCK_SLEW_TARGET_PS)
 set slew_over 0
+set slew_over_target 0
 foreach net [sta::find_all_clk_nets] {
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     if {[get_property $pin direction] ne "input"} {
@@ -86,6 +88,9 @@ foreach net [sta::find_all_clk_nets] {
     if {$slew > $slew_limit} {
       incr slew_over
     }
+    if {$slew > $slew_target} {
+      incr slew_over_target
+    }
     if {$slew > $slew_worst} {
       set slew_worst $slew
       set slew_pin [get_full_name $pin]
@@ -95,6 +100,7 @@ foreach net [sta::find_all_clk_nets] {
 puts $figures [format "clock_pins %d" $slew_count]
 puts $figures [format "slew_worst %.2f %s" $slew_worst $slew_pin]
 puts $figures [format "slew_over %d" $slew_over]
+puts $figures [format "slew_over_target %d" $slew_over_target]
 
 # Data pin slew
 # Every cell pin off the clock nets counts, inputs and outputs, and so do the output ports. The timer's own calls
@@ -167,6 +173,33 @@ foreach clock [all_clocks] {
     set early [lsort -real $early]
     puts $figures [format "latency %s %s %d %.2f %.2f %.2f %.2f" $name $kind [llength $late] \
                      [lindex $early 0] [lindex $early end] [lindex $late 0] [lindex $late end]]
+    if {$kind eq "register"} {
+      puts $figures [format "early_mean %s %d %.3f" $name [llength $early] \
+                       [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+    }
+  }
+}
+
+# Macro clock pins, as the library marks them, with their early arrival
+# An open clock pin still reads an arrival of 0, so the clocks that reach each pin are written too.
+foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+  set clock_ports {}
+  foreach port [get_lib_pins -of_objects [get_lib_cells -of_objects $cell]] {
+    if {[get_property $port is_clock]} {
+      lappend clock_ports [get_name $port]
+    }
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[lsearch -exact $clock_ports [get_property $pin lib_pin_name]] < 0} {
+      continue
+    }
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set early [get_property $pin arrival_min_rise]
+    if {$clocks eq {} || $early eq ""} {
+      puts $figures [format "macro_clock %s none none" [get_full_name $pin]]
+    } else {
+      puts $figures [format "macro_clock %s %s %.2f" [get_full_name $pin] [join $clocks ,] $early]
+    }
   }
 }
 
