@@ -78,6 +78,7 @@ RRE_CHECK_SPEF = $(wildcard $(RRE_BUILD)/$(RRE_CHECK_STAGE).spef)
 
 check_clock_tree: | $(RRE_CHECKS)
 	$(RRE_CHECK_RUN) $(RRE_CHECK_ENV) $(PYTHON) flow/checks/clock_tree.py --def $(RRE_CHECK_DEF) \
+	  --tree-def $(RRE_BUILD)/4_cts.def \
 	  $(if $(RRE_CHECK_SPEF),--parasitics spef --spef slow $(RRE_CHECK_SPEF) --spef fast $(RRE_CHECK_SPEF)) \
 	  --longlife-dir $(RRE_BUILD)/longlife --work $(RRE_CHECKS)/clock_tree --threads $(RRE_CHECK_THREADS) \
 	  | tee $(RRE_CHECKS)/clock_tree.rpt
