@@ -92,8 +92,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 
 # Crossings between core_clk and reg_clk
 # The clocks are asynchronous. Each synchroniser first stage in the register port is bounded to one core
-# period from the other clock, and its hold check is dropped because the two edges have no fixed phase.
-set first_stages [get_cells {u_reg_port.*sync.stage[0]*}]
+# period from the other clock at its data pin, and that hold check is dropped because the two edges have no
+# fixed phase. The bounds name the D pins alone, so that scan_en keeps its own checks at the SE pins.
+set first_stages [get_pins {u_reg_port.*sync.stage[0]*/D}]
 set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to $first_stages
 set_false_path -hold -from [get_clocks reg_clk] -to $first_stages
 set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages

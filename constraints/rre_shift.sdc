@@ -5,7 +5,9 @@ set reg_period 10000
 
 # Test mode is on while the chains shift
 set_case_analysis 1 [get_ports scan_mode]
-# Every flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free here, so that its tree to the scan flops and clock gates is timed at the shift clock
+# against its scan port budget. The tester switches it between shift and capture at this clock.
 
 source [file join [file dirname [file normalize [info script]]] rre_common.tcl]
+
