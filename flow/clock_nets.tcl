@@ -53,6 +53,26 @@ proc hold_clock_layers {block} {
   return [list [dict size $trunk] [llength $leaves]]
 }
 
+# A cell held in place after the tree stage keeps its place when it is resized, so a larger size that would
+# overlap another held cell is not taken. Other neighbours give way when the cells are legalised.
+proc blocked_in_place {block inst} {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    return 0
+  }
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$other getMaster] isBlock]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Clock drivers
 # Every clock net is held to a slew limit at its driver and at each of its loads, on whatever parasitics
 # the session holds. A driver over the limit takes the next size of its kind. A driver that is already the
@@ -64,8 +84,8 @@ proc hold_clock_layers {block} {
 # With trunk_repeaters at 0, trunk nets are resized but get no repeaters. A repeater on a trunk net delays
 # every register below it by a buffer: in the tree stage, whose estimates put the trunk on M5 while it routes
 # on M6 and M7, one repeater pair on a level-3 trunk net took the west port registers 26 ps past the mean
-# arrival on average once routed (record closure-4). The ECO stage, on extracted wires, still repeats a
-# trunk net that is over the limit.
+# arrival on average once routed (record closure-4). Every stage now calls it that way; the tree stage splits
+# trunk nets instead (split_trunk_nets).
 proc size_clock_drivers {block limit repeat_limit {trunk_repeaters 1}} {
   set trunk [dict create]
   if {!$trunk_repeaters} {
@@ -113,6 +133,11 @@ proc size_clock_drivers {block limit repeat_limit {trunk_repeaters 1}} {
     set master [[$inst getMaster] getName]
     if {[dict exists $next_size $master]} {
       replace_cell [$inst getName] [dict get $next_size $master]
+      if {[blocked_in_place $block $inst]} {
+        replace_cell [$inst getName] $master
+        puts "Clock: [$net getName] at [format %.1f $worst] ps, driver $master held in place by a neighbour"
+        continue
+      }
       incr resized
       continue
     }
@@ -145,6 +170,14 @@ proc size_clock_drivers {block limit repeat_limit {trunk_repeaters 1}} {
       }
       set middle_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
       set middle_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / 1000.0}]
+      # A side with a single load has no spread of loads to drive: its slew comes from the wire to that load.
+      # A repeater at the middle of its loads would stand at that load's input, add a buffer delay and
+      # shorten no wire; on one layout the next round then repeated the net again beside the first pair
+      # (run record signoff-9). Such a repeater goes halfway along the wire instead.
+      if {[llength $group] == 1} {
+        set middle_x [expr {($middle_x + $driver_x / 1000.0) / 2.0}]
+        set middle_y [expr {($middle_y + $driver_y / 1000.0) / 2.0}]
+      }
       insert_buffer -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
         -buffer_cell BUFx16f_ASAP7_75t_L -location [list $middle_x $middle_y] \
         -buffer_name ${name}_${side}_repeater -net_name ${name}_${side}
@@ -267,17 +300,24 @@ proc reconnect_across_macros {block stage} {
     }
     set driver ""
     set sinks [list]
+    set buffers [list]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
                 && [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
         lappend sinks $iterm
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"
+                && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers $iterm
       }
     }
     if {$driver eq "" || [llength $sinks] == 0 || [string match port_leaf_* [$driver getName]]} {
       continue
     }
+    # A clock buffer on a net that also reaches registers or gates keeps the net a leaf on M4 and M5, so
+    # a macro cuts it off just the same.
+    set sinks [concat $sinks $buffers]
     set master [[$driver getMaster] getName]
     if {[string match BUF* $master]} {
       set output Y
@@ -348,10 +388,25 @@ proc reconnect_across_macros {block stage} {
     # The equivalence check pairs clock gates by name and leaves a copy unpaired, so behind a gate the
     # cut-off registers get a repeater on the gate's output instead.
     if {[string match ICG* [[$driver getMaster] getName]]} {
+      # A second buffer beside the gate drives the first one alone, so the wire between them is a trunk net
+      # and crosses the macro on M6 and M7. With one repeater, the gate's own net had to go round the macro,
+      # and each later pass found that repeater cut off in turn and added another in front of it.
       insert_buffer -load_pins [get_pins [lmap pin $pins {format %s/%s [[lindex $pin 0] getName] [lindex $pin 1]}]] \
-        -buffer_cell BUFx6f_ASAP7_75t_L -location [list [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]] \
+        -buffer_cell BUFx12f_ASAP7_75t_L -location [list [expr {$middle_x / 1000.0}] [expr {$middle_y / 1000.0}]] \
         -buffer_name ${label}_${stage}_repeater -net_name ${label}_${stage}
-      [[[lindex $pins 0 0] findITerm [lindex $pins 0 1]] getNet] setSigType CLOCK
+      set repeated_net [[[lindex $pins 0 0] findITerm [lindex $pins 0 1]] getNet]
+      $repeated_net setSigType CLOCK
+      set repeater ""
+      foreach iterm [$repeated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set repeater [$iterm getInst]
+        }
+      }
+      lassign [[$driver findITerm GCLK] getAvgXY] found gate_x gate_y
+      insert_buffer -load_pins [get_pins [$repeater getName]/A] \
+        -buffer_cell BUFx12f_ASAP7_75t_L -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
+        -buffer_name ${label}_${stage}_crossing -net_name ${label}_${stage}_crossing
+      [[$repeater findITerm A] getNet] setSigType CLOCK
       continue
     }
     set copy [odb::dbInst_create $block [$driver getMaster] "${label}_${stage}_copy"]
@@ -373,4 +428,237 @@ proc reconnect_across_macros {block stage} {
     }
   }
   return [list $moved [dict size $cut_off]]
+}
+
+# Trunk nets over the slew aim with the largest driver are split: a copy of the driver on the same input net
+# takes the loads on one side of their median, and each driver stands at the middle of its own loads. Every
+# load keeps the same number of buffers from the root, so the tree stays balanced, where a repeater would
+# delay its branch by a buffer. A net with a single load gets a repeater halfway along it.
+set ::trunk_splits 0
+proc split_trunk_nets {block limit} {
+  set largest {BUFx24_ASAP7_75t_L}
+  set split 0
+  set repeated 0
+  foreach net [clock_trunk_nets $block] {
+    set driver ""
+    set loads [list]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $pin $x $y $iterm]
+      set slew [get_property [get_pins $pin] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$driver eq "" || $worst <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    regsub -all {[^A-Za-z0-9_]} [$net getName] _ name
+    lassign [$driver getAvgXY] found driver_x driver_y
+    incr ::trunk_splits
+
+    # A clock gate at its largest size cannot be copied, because the equivalence check pairs gates by name,
+    # so a BUFx24 beside it drives the net instead. That gate's registers come one buffer later, so it is kept
+    # for nets that would come out over the target once routed.
+    if {$master eq "ICGx8DC_ASAP7_75t_L"} {
+      if {$worst <= $limit + 6.0} {
+        continue
+      }
+      insert_buffer -load_pins [get_pins [lmap load $loads {lindex $load 0}]] -buffer_cell BUFx24_ASAP7_75t_L \
+        -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+        -buffer_name ${name}_gate_buffer_$::trunk_splits -net_name ${name}_gate_buffered_$::trunk_splits
+      [[lindex $loads 0 3] getNet] setSigType CLOCK
+      incr repeated
+      continue
+    }
+    if {$master ni $largest} {
+      continue
+    }
+    if {[llength $loads] == 1} {
+      lassign [lindex $loads 0] pin x y
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx16f_ASAP7_75t_L \
+        -location [list [expr {($x + $driver_x) / 2000.0}] [expr {($y + $driver_y) / 2000.0}]] \
+        -buffer_name ${name}_repeater_$::trunk_splits -net_name ${name}_repeated_$::trunk_splits
+      [[lindex $loads 0 3] getNet] setSigType CLOCK
+      incr repeated
+      continue
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+
+    set input_net [[$inst findITerm A] getNet]
+    set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split_$::trunk_splits"]
+    set output [odb::dbNet_create $block "${name}_split_${::trunk_splits}_clk"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $output
+    foreach load $high {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    # Behind a clock gate, the largest gate already drives the net to the first buffer, so the first buffer
+    # stays beside it and only the copy moves out, to the middle of the farther half.
+    set gated 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    set middles [list]
+    foreach group [list $low $high] {
+      lappend middles [list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}] \
+                            [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]]
+    }
+    if {$gated} {
+      lassign [lindex $middles 0] low_x low_y
+      lassign [lindex $middles 1] high_x high_y
+      if {abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y)} {
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        foreach load $low {
+          set iterm [lindex $load 3]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        set middles [lreverse $middles]
+      }
+      # The copy stands halfway between the gate and the middle of its loads, so that neither the gate's net
+      # nor the copy's is the whole way long.
+      lassign [lindex $middles 1] x y
+      $copy setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+      $copy setPlacementStatus PLACED
+    } else {
+      foreach middle $middles buffer [list $inst $copy] {
+        lassign $middle x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+    }
+    incr split
+  }
+  return [list $split $repeated]
+}
+
+# Trunk as built in the tree stage
+# Later stages may size a trunk driver but must not add, remove or move a cell on a trunk net, so every cell
+# on one is held FIRM, where the legaliser leaves it in place.
+proc hold_trunk_cells {block} {
+  set held 0
+  foreach net [clock_trunk_nets $block] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        $inst setPlacementStatus FIRM
+        incr held
+      }
+    }
+  }
+  return $held
+}
+
+# Trunk of core_clk by level
+# From the clock port down through buffers to the nets that reach registers: at each level the number of
+# nets, the buffers that drive them, the wire of each net (routed length where it is routed, else the half
+# perimeter of its pins), the slew at its loads and the delay of its driver and wire, at the slow corner.
+proc report_trunk_levels {block file} {
+  set report [open $file w]
+  puts $report [format "%5s %5s %-34s %9s %9s %9s %9s %9s" level nets drivers wire_mean wire_max slew_max delay_mean \
+                  arrival]
+  set net [[$block findBTerm clk] getNet]
+  set level_nets [list $net]
+  set level 0
+  while {[llength $level_nets] > 0} {
+    set masters [dict create]
+    set wires [list]
+    set slews [list]
+    set delays [list]
+    set arrivals [list]
+    set next [list]
+    set trunk_level 0
+    foreach net $level_nets {
+      set xs [list]
+      set ys [list]
+      set driver ""
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          set master [[$iterm getInst] getMaster]
+          if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+            set leaf 1
+          }
+        }
+      }
+      if {$leaf} {
+        continue
+      }
+      set trunk_level 1
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+      if {[$net getWire] ne "NULL"} {
+        lappend wires [expr {[[$net getWire] getLength] / 1000.0}]
+      } else {
+        lappend wires [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+      }
+      set input_arrival 0.0
+      if {$driver ne ""} {
+        dict incr masters [regsub {_ASAP7_75t_.*} [[$driver getMaster] getName] {}]
+        set input_arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/A]
+        lappend slews [get_property $pin slew_max]
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        lappend delays [expr {$arrival - $input_arrival}]
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {!$trunk_level} {
+      break
+    }
+    set drivers [join [lmap {master count} $masters {format %s:%d $master $count}] " "]
+    if {$drivers eq ""} {
+      set drivers port
+    }
+    puts $report [format "%5d %5d %-34s %9.1f %9.1f %9.1f %9.1f %9.1f" $level [llength $wires] $drivers \
+                    [expr {[tcl::mathop::+ {*}$wires] / [llength $wires]}] [tcl::mathfunc::max {*}$wires] \
+                    [tcl::mathfunc::max {*}$slews] [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] \
+                    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    set level_nets $next
+    incr level
+  }
+  close $report
 }

@@ -141,7 +141,7 @@ puts "Clock: [llength $port_registers] port registers on $leaf_count leaves of t
 # skew keeps the port registers within their window around the mean arrival.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
-  -max_slew 40 -max_sink_slew 45 -max_skew 25
+  -max_slew 40 -max_sink_slew 45 -max_skew 25 -distance_between_buffers 75
 report_cts -out_file $reports/cts_tree.rpt
 
 # Timing with the tree
@@ -149,6 +149,27 @@ report_cts -out_file $reports/cts_tree.rpt
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/rre_layout.sdc
+
+# Trunk by level
+# The tree builder keeps every trunk wire under 75 um (the specification, section Clocks, resets and test,
+# derives the levels). Leaf nets that a macro cuts off are split first. Trunk drivers are then sized to a 37 ps
+# aim, and trunk nets that the largest buffer cannot hold to it are split here, before the macro clocks are
+# tapped. Later stages only size trunk drivers: on the release 1.1 layout the ECO stage repeated trunk nets
+# after the tree was balanced, which widened the insertion spread (run record signoff-9).
+lassign [reconnect_across_macros $block tree] moved copies
+puts "Clock: $moved registers, gates and buffers moved off leaves across macros, $copies leaf drivers copied or repeated"
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+  lassign [size_clock_drivers $block 37.0 40.0 0] resized repeaters
+  lassign [split_trunk_nets $block 37.0] split repeated
+  puts "Clock: trunk pass, $resized clock drivers resized, $repeaters leaf repeaters, $split trunk nets split,\
+        $repeated repeated"
+  if {$resized + $repeaters + $split + $repeated == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Macro clocks on an earlier level
 # Every macro input needs 50 ps of hold at FF against a clock-to-Q of about 35 ps, so each macro clock pin
@@ -190,6 +211,7 @@ proc ungated {inst} {
 }
 
 set taps [list]
+set ::macro_taps [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -217,9 +239,12 @@ proc choose_tap {taps register_arrival lead delay pin_x pin_y} {
   set best_cost 1e30
   foreach tap $taps {
     lassign $tap net arrival x y
+    if {[dict exists $::macro_taps [$net getName]] && [dict get $::macro_taps [$net getName]] >= 2} {
+      continue
+    }
     set error [expr {abs($register_arrival - $arrival - $delay - $lead)}]
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
-    if {$distance > 40.0} {
+    if {$distance > $::tap_reach} {
       continue
     }
     set cost [expr {8.0 * $error + $distance}]
@@ -233,31 +258,83 @@ proc choose_tap {taps register_arrival lead delay pin_x pin_y} {
 
 # A first choice takes 12 ps from tap to macro, and three more rounds the delay then timed.
 # Each clock pin gets its own buffer, because one BUFx24 on both clock pins of a register file came out
-# over the clock slew limit.
+# over the clock slew limit. Where no tap within 40 um gives the lead to 6 ps, as for the engine 1 banks in
+# the north-east corner, whose pins face the core edge far from the trunk, the macro buffer gets a feed
+# buffer halfway to an earlier trunk tap up to 90 um away, about 46 ps ahead of the pin at FF. Fed pins keep
+# their first tap.
+set feeds [list]
+set chosen [dict create]
+set feed_delay 46.0
+set feed_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_names [dict create]
+foreach net [clock_trunk_nets $block] {
+  dict set trunk_names [$net getName] 1
+}
+set trunk_taps [lmap tap $taps {
+  if {![dict exists $trunk_names [[lindex $tap 0] getName]]} {
+    continue
+  }
+  set tap
+}]
 foreach entry $macro_pins {
   lassign $entry inst pin
   set name [$inst getName]
   lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+  set ::tap_reach 40.0
   set tap [choose_tap $taps $register_arrival $macro_lead 12.0 $pin_x $pin_y]
+  set error 1e9
+  if {$tap ne ""} {
+    set error [expr {abs($register_arrival - [lindex $tap 1] - 12.0 - $macro_lead)}]
+  }
   set buffer [odb::dbInst_create $block $macro_buffer "${name}_${pin}_buffer"]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [lindex $tap 0]
   set net [odb::dbNet_create $block "${name}_${pin}"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm $pin] connect $net
+  if {$error > 6.0} {
+    set ::tap_reach 90.0
+    set tap [choose_tap $trunk_taps $register_arrival $macro_lead $feed_delay $pin_x $pin_y]
+    if {$tap eq ""} {
+      set ::tap_reach 1e9
+      set tap [choose_tap $trunk_taps $register_arrival $macro_lead $feed_delay $pin_x $pin_y]
+    }
+    lassign $tap tap_net tap_arrival tap_x tap_y
+    set feed [odb::dbInst_create $block $feed_buffer "${name}_${pin}_feed"]
+    $feed setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block "${name}_${pin}_feed_clk"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    [$feed findITerm A] connect $tap_net
+    dict incr ::macro_taps [$tap_net getName]
+    lappend feeds $name/$pin
+    puts [format "Clock: %s/%s fed from %s, %.0f um away" $name $pin [$tap_net getName] \
+            [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / 1000.0}]]
+    continue
+  }
+  [$buffer findITerm A] connect [lindex $tap 0]
+  dict incr ::macro_taps [[lindex $tap 0] getName]
   dict set chosen $name/$pin [list $buffer [lindex $tap 1] $pin_x $pin_y]
 }
 detailed_placement
 estimate_parasitics -placement
 
+set ::tap_reach 40.0
 for {set round 0} {$round < 3} {incr round} {
   dict for {pin choice} $chosen {
     lassign $choice buffer tap_arrival pin_x pin_y
     set arrival [get_property [get_pins $pin] arrival_min_rise]
-    set tap [choose_tap $taps $register_arrival $macro_lead [expr {$arrival - $tap_arrival}] $pin_x $pin_y]
     set input [$buffer findITerm A]
+    dict incr ::macro_taps [[$input getNet] getName] -1
+    set tap [choose_tap $taps $register_arrival $macro_lead [expr {$arrival - $tap_arrival}] $pin_x $pin_y]
+    if {$tap eq ""} {
+      dict incr ::macro_taps [[$input getNet] getName]
+      continue
+    }
+    dict incr ::macro_taps [[lindex $tap 0] getName]
     $input disconnect
     $input connect [lindex $tap 0]
     dict set chosen $pin [list $buffer [lindex $tap 1] $pin_x $pin_y]
@@ -268,7 +345,7 @@ for {set round 0} {$round < 3} {incr round} {
 
 set macro_report [open $reports/cts_macro_clocks.rpt w]
 puts $macro_report [format "registers %.1f ps at FF" $register_arrival]
-dict for {pin choice} $chosen {
+foreach pin [concat [dict keys $chosen] $feeds] {
   set arrival [get_property [get_pins $pin] arrival_min_rise]
   set slew [get_property [get_pins $pin] slew_max]
   puts $macro_report [format "%-54s %6.1f ps, %5.1f ps ahead, slew %4.1f ps at SS" [string map {\\ {}} $pin] \
@@ -276,20 +353,15 @@ dict for {pin choice} $chosen {
 }
 close $macro_report
 
-# Leaves across macros
-estimate_parasitics -placement
-lassign [reconnect_across_macros $block tree] moved copies
-puts "Clock: $moved registers and clock gates moved off leaves across macros, $copies leaf drivers copied or repeated"
-estimate_parasitics -placement
-
 # Clock drivers
-# Extracted clock nets came out up to 25 ps slower than these estimates where the trunk had to detour on
-# crowded M6 and M7, so every clock net is held to 40 ps here against the limit of 50, and leaf nets get
-# repeaters over 44 ps. Trunk nets are only resized here (see size_clock_drivers).
+# Extracted clock nets came out up to 12 ps slower than these estimates where a net had to detour on crowded
+# M6 and M7 (run record closure-8), so every clock net is held to 37 ps here against the 45 ps target, leaf
+# nets get repeaters over 44 ps, and trunk nets that the macro taps have lengthened are split as above.
 for {set round 0} {$round < 6} {incr round} {
-  lassign [size_clock_drivers $block 40.0 44.0 0] resized repeaters
-  puts "Clock: $resized clock drivers resized, $repeaters repeaters"
-  if {$resized + $repeaters == 0} {
+  lassign [size_clock_drivers $block 37.0 44.0 0] resized repeaters
+  lassign [split_trunk_nets $block 37.0] split repeated
+  puts "Clock: $resized clock drivers resized, $repeaters repeaters, $split trunk nets split, $repeated repeated"
+  if {$resized + $repeaters + $split + $repeated == 0} {
     break
   }
   detailed_placement
@@ -345,14 +417,52 @@ repair_design
 detailed_placement
 repair_timing -setup -setup_margin 5
 use_derates fast
-repair_timing -hold -hold_margin 5 -setup_margin 40
+repair_timing -hold -hold_margin 6 -setup_margin 40
 use_derates all
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement -verbose
 
+# Leaves across macros, once more, after the macro taps and the repair have moved cells
+estimate_parasitics -placement
+lassign [reconnect_across_macros $block taps] moved copies
+puts "Clock: $moved registers, gates and buffers moved off leaves across macros, $copies leaf drivers copied or repeated"
+
+# Large clock buffers off the row ends
+# Core straps stop at the macro halos and the core edge, so the rails of a row segment reach the first strap
+# of each net only up to 5.4 um in from either end. A BUFx16f or BUFx24 in that stub draws its current through
+# it: the worst VSS drop of release 1.1 was at a row end beside a macro (run record signoff-9), and with those
+# cleared, at a BUFx16f 3 um from the west core edge. The row ends are found from the rows themselves, and
+# such buffers move 6 um in from the end.
+set row_ends [list]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_ends [list [$box xMin] [expr {[$box xMin] + 6000}] [$box yMin] [$box yMax] 1]
+  lappend row_ends [list [expr {[$box xMax] - 6000}] [$box xMax] [$box yMin] [$box yMax] -1]
+}
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![regexp {^BUFx(16f|24)_} [[$inst getMaster] getName]]
+      || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach end $row_ends {
+    lassign $end left right bottom top direction
+    if {[$box yMin] >= $bottom && [$box yMin] < $top && [$box xMax] > $left && [$box xMin] < $right} {
+      set shift [expr {$direction > 0 ? $right - [$box xMin] : $left - [$box xMax]}]
+      $inst setLocation [expr {[$box xMin] + $shift}] [$box yMin]
+      incr cleared
+      break
+    }
+  }
+}
+puts "Clock: $cleared large clock buffers moved off row ends"
+detailed_placement
+
 # Reports
 estimate_parasitics -placement
 report_stage cts
+report_trunk_levels $block $reports/cts_trunk_levels.rpt
 write_db $results/4_cts.odb
 write_def $results/4_cts.def

@@ -11,6 +11,7 @@ source $flow_dir/stage_report.tcl
 source $flow_dir/clock_nets.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 set block [ord::get_db_block]
+puts "Eco: [hold_trunk_cells $block] trunk cells held in place"
 
 # Parasitics of the routed wires
 source $flow_dir/extraction.tcl
@@ -39,16 +40,14 @@ proc net_pins {block} {
 # Repair
 # Only failing ends are repaired, and the router then takes up the nets whose pins were changed or moved.
 # Hold is judged and repaired under the fast corner's own derates, as in the earlier stages.
-# Margins: with sign-off's via resistance and derates, this flow read its layouts 4 to 9 ps worse in setup
-# than sign-off does, and hold within 1 ps either way (run records closure-1 and closure-3). Setup is
-# therefore repaired to 0 ps here, and hold to 2 ps, which covers that 1 ps.
-# Slews keep 5% in hand for the new wires. A clock net that had to detour can come out slower than the
-# tree's estimate, so clock drivers with a pin over 45 ps at SS are sized up first, and those at their
-# largest size get repeaters over 48 ps. The design is extracted again after each round and repaired again
-# while anything fails, up to six rounds: a round that repeats a clock net near the root delays half of the
-# tree, and on one layout (run record closure-5) the setup slack it cost (-20.5 ps) was only repaired two
-# rounds later, after three rounds had ended the stage on it.
-for {set round 1} {$round <= 6} {incr round} {
+# Margins: setup is repaired to 15 ps and hold to 8 ps here. The flow's own reading of setup has come out
+# 6 ps worse to 5 ps better than sign-off's on the same layout, and hold within 1 ps (run records closure-1,
+# closure-3 and closure-8), and the release's targets are +13.3 ps and +7.7 ps at sign-off.
+# Slews keep 5% in hand for the new wires. Clock drivers with a pin over 49 ps at SS are sized up, in place.
+# Trunk nets get no repeaters here: the tree stage builds the trunk, and a repeater added after it is balanced
+# delays every register below it (run records signoff-9 and closure-6). The design is extracted again after
+# each round and repaired again while anything fails, up to four rounds.
+for {set round 1} {$round <= 4} {incr round} {
   set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
   use_derates fast
   set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
@@ -62,12 +61,12 @@ for {set round 1} {$round <= 6} {incr round} {
 
   set before [net_pins $block]
   global_route -start_incremental
-  lassign [size_clock_drivers $block 45.0 48.0] resized repeaters
+  lassign [size_clock_drivers $block 49.0 49.0 0] resized repeaters
   puts "Eco: $resized clock drivers resized, $repeaters repeaters"
   repair_design -slew_margin 5
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 15
   use_derates fast
-  repair_timing -hold -hold_margin 2 -setup_margin 30
+  repair_timing -hold -hold_margin 8 -setup_margin 30
   use_derates all
   detailed_placement
   set touched 0

@@ -33,6 +33,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
 report_stage final
+source $flow_dir/clock_nets.tcl
+report_trunk_levels [ord::get_db_block] $reports/final_trunk_levels.rpt
 
 # Input port paths
 # The ten worst setup paths from the inputs that carry a budget, with the hold buffers that each carries,

@@ -15,12 +15,8 @@ source $flow_dir/stage_report.tcl
 source $flow_dir/clock_nets.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Leaves across macros, once more, because repair in the tree stage moves cells
 set block [ord::get_db_block]
-estimate_parasitics -placement
-lassign [reconnect_across_macros $block route] moved copies
-puts "Route: $moved registers and clock gates moved off leaves across macros, $copies leaf drivers copied or repeated"
-detailed_placement
+puts "Route: [hold_trunk_cells $block] trunk cells held in place"
 lassign [hold_clock_layers $block] trunk_count leaf_count
 puts "Route: $trunk_count trunk nets held to M6 and M7, $leaf_count leaf nets to M4 and M5"
 set_global_routing_layer_adjustment M2-M7 0.15
