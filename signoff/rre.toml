@@ -112,3 +112,30 @@ reason = "single-bit levels and Gray pointers through two-flop synchronisers"
 scheme = "qualified"
 from = ["u_reg_port.u_open_fifo.g_entry*", "u_reg_port.read_select*", "u_reg_port.read_hold*"]
 reason = "held data: open FIFO words read behind the synchronised write pointer, and the counter select and value held across the toggle handshake"
+
+# Release 1.2 targets
+# These bars are the release's own, set against release 1.1 (runs signoff-9 and signoff-10) and release 1.0
+# (run signoff-8); they are not the specification's limits. The own clock tree check holds the rest.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0133
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0077
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.7
+
+[[goal]]
+figure = "power_mw"
+max = 73.17
+
+[[goal]]
+figure = "clock_power_mw"
+max = 13.92
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0697
