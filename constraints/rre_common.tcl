@@ -92,9 +92,14 @@ set_false_path -hold -from [get_ports reg_rst_n]
 
 # Crossings between core_clk and reg_clk
 # The clocks are asynchronous. Each synchroniser first stage in the register port is bounded to one core
-# period from the other clock at its data pin, and that hold check is dropped because the two edges have no
-# fixed phase. The bounds name the D pins alone, so that scan_en keeps its own checks at the SE pins.
-set first_stages [get_pins {u_reg_port.*sync.stage[0]*/D}]
+# period from the other clock, and its hold check is dropped because the two edges have no fixed phase. The
+# shift mode, where scan_en is timed, bounds the D pins alone, so that scan_en keeps its own checks at the SE
+# pins; the other modes hold scan_en constant and bound the whole flop.
+if {[info exists crossing_data_pins_only]} {
+    set first_stages [get_pins {u_reg_port.*sync.stage[0]*/D}]
+} else {
+    set first_stages [get_cells {u_reg_port.*sync.stage[0]*}]
+}
 set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to $first_stages
 set_false_path -hold -from [get_clocks reg_clk] -to $first_stages
 set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages

@@ -14,7 +14,3 @@ set_false_path -from [get_ports scan_mode]
 # hold check does not depend on the period and stays, so that hold repair covers the enables at FF.
 set_false_path -setup -from [get_ports scan_en]
 
-# Sign-off times the hold of scan_en at SS with the aging derate, and this flow repairs hold under the unaged
-# fast derates, where the capture clock is about 30 ps earlier. The flow takes scan_en 35 ps earlier than its
-# budget so that its hold repair covers the SS check as well.
-set_input_delay {*}$core_outside -min -35 [get_ports scan_en]

@@ -8,6 +8,7 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # scan_en is left free here, so that its tree to the scan flops and clock gates is timed at the shift clock
 # against its scan port budget. The tester switches it between shift and capture at this clock.
+set crossing_data_pins_only 1
 
 source [file join [file dirname [file normalize [info script]]] rre_common.tcl]
 
