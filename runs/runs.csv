@@ -26,3 +26,13 @@ closure-6,cb04d20,final,2.8,0,7.7,,,,,flow's figures on a development branch: si
 q16,cb04d20,sign-off (slack electrical ir power),8.9,0,7.2,,,,,signoff --only slack electrical ir power on closure-6: all pass; IR VSS 1.63% (11.4 mV) against 2.19% on release 1.1
 closure-7,383a872,final,-16.3,-172.9,7.9,,,,,flow's figures on a development branch: closure-6 with at most 45 um between tree cells; tree five levels deeper and 31 ps later; 6 clock pins over 50 ps once routed; ECO ended with 1 over; not closed; not pursued
 mutant-1,0141c06,proof and simulation,,,,,,,,make mutant_evidence: merge proof passes (two bad inputs fail); side by side over 10 bench runs and the stale-slot sequence: 0 differing samples; slot 0 mutant differs (3438 samples)
+closure-8a,uncommitted,sign-off (slack electrical ir power),21.4,0,4.8,,,,,development build on release 1.1's placement: 75 um tree cell spacing and tree-stage trunk repeaters; ECO 3 rounds; own spread 115.8 ps and clock pin 48.9 ps; power 74.14 mW; IR 1.697%
+closure-8b,uncommitted,final,7.3,,,,,,,flow's figures: trunk nets split by driver copies; ECO left a gated first net at 55.5 ps after 6 rounds; dropped
+closure-8c,uncommitted,sign-off (slack electrical),18.9,0,10.1,,,,,flow: ECO 2 rounds; own spread 71.0 ps and clock pin 45.1 ps; leads at least 29.7 ps; trunk unchanged after the tree stage; power run stopped on a name clash
+closure-8d,uncommitted,final,6.7,,,,,,,flow's figures: closure-8c without the 75 um spacing; ECO left 5 clock pins over 50 ps; dropped
+closure-8e,uncommitted,sign-off (slack electrical ir power),23.1,0,8.8,,,,,ECO setup margin 15 ps: 2 rounds; own spread 66.7 ps and clock pin 46.0 ps; power 74.59 mW and IR 1.72% from its first build
+closure-8f,uncommitted,sign-off (slack electrical ir power),18.8,0,8.9,,,,128751,new placement with the scan enable's layout constraints; ECO 3 rounds; own spread 65.6 ps and clock pin 48.9 ps; power 73.85 mW; clock power 14.48 mW; IR 1.688%
+closure-8g,1a34e32,final,19.0,0,9.0,,,,130419,flow's figures: clock driver pass after the macro taps at 37 ps; ECO 2 rounds; own spread 65.1 ps and clock pin 45.6 ps
+signoff-11,1a34e32,sign-off,18.8,0,8.8,,0,130419,20175,whole run from a clean checkout with --record: SIGNOFF FAIL on release 1.2 goals only (IR 1.716% against 1.7%; power 74.01 mW and clock power 14.52 mW open); clock skew 59.2 ps; ECO 2 rounds; own checks pass but the 45 ps clock pin target (45.6 ps)
+closure-8h,uncommitted,sign-off (slack power ir),8.4,0,8.3,,,,,development build: BUFx8 and BUFx12f clock buffers also off row ends; IR 1.686% but setup on a west input fell; not adopted
+closure-8i,uncommitted,final,12.9,0,8.2,,,,,flow's figures: closure-8h with the ECO stage aiming at +16 ps for four rounds; stopped at +12.9 ps; not adopted
