@@ -248,9 +248,66 @@ their own, which the tree builder balances against the rest of the tree, so they
 around the mean arrival. The scan ports are timed too, so the first and last flop of every scan chain is a port
 register: the chains begin and end on ungated flops, which take port leaves like the rest. A gated register on a
 port path would follow its gate; the registers loaded under ``cq_ready`` or ``hw_credit`` have a load enable but
-no clock gate, and hang on port leaves too. Trunk nets are
-resized but get no repeaters in the tree stage, because a repeater delays every register below it. Every group of 16 or more flops with a common load enable is clocked through an ``rre_clock_gate``
-(ICGx2), with ``scan_en`` as the test enable.
+no clock gate, and hang on port leaves too. Every group of 16 or more flops with a common load enable is clocked
+through an ``rre_clock_gate`` (ICGx2), with ``scan_en`` as the test enable.
+
+**Clock trunk.** The ``core_clk`` root buffer (BUFx24) stands beside the ``clk`` pin at the north centre. The
+farthest registers lie in the south corners, about 125 um across and 205 um down from it, so 330 um of wire. The
+tree builder keeps every wire of the tree under 75 um from a cell to each of its loads, which puts at least five
+trunk levels on that path, and the fan-out of two to four over 24,845 sinks adds levels near the leaves. The trunk
+comes out 12 buffer levels deep from the pin to the last net that feeds only buffers. A leaf buffer follows, and
+for gated registers the clock gate and its own subtree, which the builder balances to the same arrival.
+
+A level is a BUFx12f or BUFx16f (LVT) that drives up to 75 um of M6 or M7 and two to four buffer inputs of
+2.26 fF. With 12 ohm/um and about 0.16 fF/um, 75 um is 0.9 kohm and 12 fF, and three loads add 6.8 fF, so the
+Elmore delay to the far load is 0.9 kohm x (6 + 6.8) fF = 11.5 ps. A BUFx12f driving 19 fF from a 40 ps edge
+gives a 30 ps edge and 34 ps of delay at SS, 38 ps with the late derate of 1.1235. The far load then sees about
+sqrt(30² + (2.2 x 11.5)²) = 39 ps. Routed trunk nets detour on M6 and M7 and came out up to
+12 ps slower than this estimate (run record closure-8), so the tree stage holds every clock net to 37 ps in its
+estimate, 8 ps under the 45 ps that the clock pins are held to. Most trunk nets are shorter than 75 um, and a
+level adds 27 to 41 ps. Twelve levels at about 31 ps give 370 ps to the last trunk net, and the leaf buffer and
+wire bring the registers to about 400 ps at SS aged, with a spread that the release holds under 78 ps.
+
+The table gives the trunk of run signoff-11 by level: the tree stage's estimate against the routed layout, at SS
+aged (``cts_trunk_levels.rpt`` and ``final_trunk_levels.rpt`` in the build's reports).
+
+=====  ====  ==========================================  ================  ==============  ===========
+Level  Nets  Drivers                                     Longest net, um   Worst slew, ps  Arrival, ps
+=====  ====  ==========================================  ================  ==============  ===========
+0      1     port                                        3 / 4             17.0 / 16.9     5 / 5
+1      1     BUFx24                                      72 / 72           25.6 / 24.0     43 / 41
+2      1     BUFx12f                                     76 / 79           33.9 / 34.1     78 / 76
+3      2     BUFx12f BUFx16f                             81 / 92           34.6 / 40.7     116 / 115
+4      4     BUFx12f                                     78 / 82           36.4 / 41.7     148 / 148
+5      8     BUFx12f BUFx16f BUFx6f BUFx8                76 / 77           34.2 / 33.8     178 / 179
+6      15    BUFx12f BUFx16f                             72 / 73           37.1 / 36.3     208 / 208
+7      27    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         102 / 102         35.9 / 36.1     234 / 234
+8      31    BUFx12f BUFx16f BUFx24 BUFx4f BUFx6f BUFx8  79 / 99           35.6 / 37.7     267 / 266
+9      23    BUFx12f BUFx16f BUFx6f                      54 / 64           28.3 / 27.9     308 / 308
+10     42    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         59 / 66           23.6 / 23.0     326 / 326
+11     29    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         58 / 66           31.9 / 38.3     364 / 364
+12     11    BUFx12f BUFx4f BUFx6f BUFx8                 31 / 34           27.6 / 28.5     365 / 366
+=====  ====  ==========================================  ================  ==============  ===========
+
+Each pair is the tree stage's estimate and the routed layout. A net's length is its routed wire, or in the tree
+stage the half perimeter of its pins, over all its loads, and the arrival is the mean at the level's loads.
+Level 0 is the wire from the pin to the root buffer. The routed wires are up to 25% longer than the estimate,
+where the router detours on M6 and M7, and the worst routed slew of the main trunk is 41.7 ps, at level 4.
+
+Every change to the trunk happens in the tree stage, before the macro clocks are tapped: drivers are sized to the
+37 ps aim, a net that the largest buffer cannot hold is split by a copy of its driver, so that every load keeps its
+depth, and the first net behind a clock gate at its largest size gets a BUFx24 beside the gate. A leaf net runs
+on M4 and M5 and cannot cross a macro, so registers, gates and buffers cut off from their leaf driver by a macro
+move to a near leaf of the same clock source, or get a copy of their driver, whose input net is a trunk net and
+crosses on M6 and M7. After the tree stage no cell is added to, moved on or removed from a trunk net: the route
+and ECO stages hold every trunk cell in place and may only size a driver where its larger size fits, and the
+project's clock tree check compares the routed trunk with the tree stage's.
+
+Each macro clock pin has a BUFx16f of its own, on a tap net that brings it about 40 ps ahead of the mean register
+arrival at FF. A pin with no tap within 40 um that gives that lead to 6 ps, such as those of engine 1's banks in
+the north-east corner, gets a BUFx12f feed halfway to an earlier trunk tap up to 90 um away. A tap net takes at
+most two macro buffers. BUFx16f and BUFx24 clock buffers are kept 6 um in from every row end, where the rails
+have not yet reached a strap of each net.
 
 Every crossing between the two domains is a two-flop synchronizer (``rre_sync``), data held stable under a
 synchronized request or toggle, or the Gray-pointer open FIFO. Each crossing is bounded by one core period with
@@ -277,8 +334,10 @@ so a repeated CTX_COMMIT is dropped rather than opening a context twice.
 
 **Test.** Flops are swapped to SDFH scan flops after the floorplan and stitched by location after global
 placement into 32 chains. Chains 0 to 30 are on ``core_clk`` and chain 31 on ``reg_clk``, so no chain crosses a
-domain. Every chain begins and ends on an ungated flop, and no synchronizer's first stage opens or ends one. The three modes hold ``scan_mode`` and ``scan_en`` by
-case analysis: ``func`` 0 and 0, ``shift`` 1 and 1 (both clocks 10 ns), ``capture`` 1 and 0 at speed.
+domain. Every chain begins and ends on an ungated flop, and no synchronizer's first stage opens or ends one. The modes hold ``scan_mode`` by case analysis at 0 in
+``func`` and 1 in ``shift`` and ``capture``. ``scan_en`` is held at 0 in ``func`` and ``capture`` (at speed) and is
+free in ``shift`` (both clocks 10 ns), where its tree to every SE pin is timed against the 30% scan port budget,
+because the tester switches it at the shift clock.
 
 Long-life set-up
 ----------------
