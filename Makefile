@@ -44,12 +44,14 @@ CI_STEPS := test verify place check_floorplan early route flow_gate equiv
 ci:
 	$(MAKE) -j 2 $(CI_STEPS)
 
-# README layout picture
-# doc/images/rre_layout.png is a generated file, committed for the README. flow/image_units.py draws it
-# from LAYOUT_DEF, the final DEF of this build unless another run's DEF is given.
+# README layout pictures
+# doc/images/rre_layout.png (release 1.1) and rre_layout_head.png (the layout at HEAD) are generated files,
+# committed for the README. flow/image_units.py draws LAYOUT_IMAGE from LAYOUT_DEF, the final DEF of this build
+# unless another run's DEF is given.
 LAYOUT_DEF ?= $(RRE_BUILD)/final.def
+LAYOUT_IMAGE ?= doc/images/rre_layout.png
 layout_image: $(if $(filter $(RRE_BUILD)/final.def,$(LAYOUT_DEF)),$(RRE_BUILD)/final.odb)
-	$(PYTHON_EXE) flow/image_units.py --platform $(PLATFORM_DIR) --def $(LAYOUT_DEF) --out doc/images/rre_layout.png
+	$(PYTHON_EXE) flow/image_units.py --platform $(PLATFORM_DIR) --def $(LAYOUT_DEF) --out $(LAYOUT_IMAGE)
 
 # Hand-off views for the NIC top, each read back once written
 # The GDS is the one that the layout flow streams. The kit ships no layout for the abstract SRAM macros, so

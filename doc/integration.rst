@@ -49,9 +49,10 @@ Clocks. The project's clock tree check reads each pair within 0.4 ps of each oth
 layout, built by ``make handoff``, passed every read-back check.
 
 Note that OpenSTA passes no rising edge through a clock gate whose test enable (SE) is held at 1, and leaves the
-registers behind the gate unclocked and untimed. The shift SDC holds ``scan_en`` at 1, so a top that times it in
-OpenSTA must release the gates' SE pins (``set_case_analysis 0`` on them), which times those registers as behind
-an open gate. The view check does the same.
+registers behind the gate unclocked and untimed. Release 1.1's shift SDC holds ``scan_en`` at 1, so a top that
+times it in OpenSTA must release the gates' SE pins (``set_case_analysis 0`` on them), which times those
+registers as behind an open gate. The view check does the same. From commit d81ca91 on, the shift SDC leaves
+``scan_en`` free and times it against its 30% scan port budget at the shift clock, and the gates pass the clock.
 
 The SRAM macros are the kit's abstract memories (``fakeram_256x128`` and ``fakeregfile_64x64``). The kit ships
 no layout for them, so they are empty cells in the GDS, and their timing comes from a typical-only view derated
@@ -187,13 +188,13 @@ the 613 flops of ``reg_clk``. No chain crosses a clock domain, and every chain b
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The RTL ties ``scan_out`` low, so a top-level simulation on the RTL sees zeros there, while the
 netlist drives it from the chains.
 
-=========  =============  ===========  ============================
-Mode       ``scan_mode``  ``scan_en``  Clocks
-=========  =============  ===========  ============================
-func       0              0            714 ps and 5 ns
-shift      1              1            both 10 ns
-capture    1              0            714 ps and 5 ns, at speed
-=========  =============  ===========  ============================
+=========  =============  ============================  ============================
+Mode       ``scan_mode``  ``scan_en``                   Clocks
+=========  =============  ============================  ============================
+func       0              0                             714 ps and 5 ns
+shift      1              1 (free from commit d81ca91)  both 10 ns
+capture    1              0                             714 ps and 5 ns, at speed
+=========  =============  ============================  ============================
 
 Every scan flop has only an inverted output, so each stage of a chain inverts, and a chain of N flops passes
 its input inverted when N is odd (the chains of 801 and 613 flops). Buffers and inverter pairs added by repair
