@@ -59,5 +59,7 @@ expects, and the trunk by level is in the specification, section Clocks, resets 
 ``clkbuf_9_48__f_clk`` (6.0, 108.0) um on the west core edge (run record closure-8). The scan enable's own figures,
 from ``flow/scan_enable_report.tcl`` on this run's parasitics, are in the hand-off note, section Scan enable.
 
-Not run on this layout: ``make release`` (its bars need every item closed, and three goals are not) and
-``make handoff``.
+``make handoff`` on the same build then built every view of this layout and read each one back: GDS, LEF pins,
+Liberty at three corners, netlist with SPEF, and the SDC of each mode, the shift SDC with ``scan_en`` free among
+them, all PASS. Not run on this layout: ``make release``, whose bars need every item closed, and three goals are
+not.
