@@ -43,7 +43,10 @@ proc net_pins {block} {
 # Margins: setup is repaired to 15 ps and hold to 8 ps here. The flow's own reading of setup has come out
 # 6 ps worse to 5 ps better than sign-off's on the same layout, and hold within 1 ps (run records closure-1,
 # closure-3 and closure-8), and the release's targets are +13.3 ps and +7.7 ps at sign-off.
-# Slews keep 5% in hand for the new wires. Clock drivers with a pin over 49 ps at SS are sized up, in place.
+# Slews keep 5% in hand for the new wires. Clock drivers with a pin over 43 ps at SS are sized up, in place,
+# which holds the release's 45 ps clock pin target on the routed wires; the tree stage sizes to its estimate,
+# which came out up to 12 ps under the routed slew where a route detours (run record closure-8). Only a net
+# over 49 ps whose driver is already the largest would get a repeater, and then on a leaf net alone.
 # Trunk nets get no repeaters here: the tree stage builds the trunk, and a repeater added after it is balanced
 # delays every register below it (run records signoff-9 and closure-6). The design is extracted again after
 # each round and repaired again while anything fails, up to four rounds.
@@ -61,7 +64,7 @@ for {set round 1} {$round <= 4} {incr round} {
 
   set before [net_pins $block]
   global_route -start_incremental
-  lassign [size_clock_drivers $block 49.0 49.0 0] resized repeaters
+  lassign [size_clock_drivers $block 43.0 49.0 0] resized repeaters
   puts "Eco: $resized clock drivers resized, $repeaters repeaters"
   repair_design -slew_margin 5
   repair_timing -setup -setup_margin 15
