@@ -18,6 +18,10 @@ source $flow_dir/extraction.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_eco_input.spef
 read_spef $results/6_eco_input.spef
+# The port budgets name the register nearest the mean clock arrival, which the constraints pick when they are
+# read; they are read again on these wires, as sign-off reads them after its parasitics. Read before any wire,
+# the pick can lie a few ps off the mean on the routed tree (run record closure-9).
+read_sdc $flow_dir/../constraints/rre_layout.sdc
 report_stage eco_input
 
 # Pins and places of every net's cells, to find the nets that a repair touches
@@ -134,5 +138,6 @@ for {set round 1} {$round <= 4} {incr round} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/6_eco.spef
   read_spef $results/6_eco.spef
+  read_sdc $flow_dir/../constraints/rre_layout.sdc
 }
 report_stage eco

@@ -32,6 +32,10 @@ source $flow_dir/extraction.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
+# The port budgets name the register nearest the mean clock arrival, which the constraints pick when they are
+# read; they are read again on these wires, as sign-off reads them after its parasitics. Read before any wire,
+# the pick can lie a few ps off the mean on the routed tree (run record closure-9).
+read_sdc $flow_dir/../constraints/rre_layout.sdc
 report_stage final
 source $flow_dir/clock_nets.tcl
 report_trunk_levels [ord::get_db_block] $reports/final_trunk_levels.rpt

@@ -26,6 +26,10 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Repair on global routes
 estimate_parasitics -global_routing
+# The port budgets name the register nearest the mean clock arrival, which the constraints pick when they are
+# read; they are read again on these wires, as sign-off reads them after its parasitics. Read before any wire,
+# the pick can lie a few ps off the mean on the routed tree (run record closure-9).
+read_sdc $flow_dir/../constraints/rre_layout.sdc
 report_stage groute
 global_route -start_incremental
 repair_design
@@ -60,4 +64,5 @@ source $flow_dir/extraction.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_route.spef
 read_spef $results/5_route.spef
+read_sdc $flow_dir/../constraints/rre_layout.sdc
 report_stage route
