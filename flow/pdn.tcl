@@ -38,3 +38,32 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# Wider VSS straps on M8
+# The M8 straps carry the supply current east and west to the bump columns, which stand 50 um apart per rail.
+# The assumed bump map puts the westmost VSS column 30 um in from the west core edge, where the ingress port
+# registers and the west port leaves draw the most current, and the VSS drop there set the block's worst
+# figure (1.716% in run signoff-11). Each VSS strap is widened after the grid is built, from 0.8 um to 1.6 um
+# like the M9 straps, leaving 1.1 um to the next VDD strap (wide M8 needs 1.0 um). The via stacks of the
+# 0.8 um straps stay as they are, so that the M6 and M7 tracks and the placement do not change. VDD, whose
+# bump columns stand at the west edge, keeps 0.8 um (run record closure-9).
+set block [ord::get_db_block]
+set grow [expr {round(0.8 * [$block getDbUnitsPerMicron])}]
+set widened 0
+foreach swire [[$block findNet VSS] getSWires] {
+  set straps [list]
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+      lappend straps $box
+    }
+  }
+  foreach box $straps {
+    set layer [$box getTechLayer]
+    set type [$box getWireShapeType]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + $grow}]]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $layer {*}$corners $type
+    incr widened
+  }
+}
+puts "Grid: $widened VSS straps on M8 widened to 1.6 um"
