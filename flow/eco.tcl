@@ -41,6 +41,36 @@ proc net_pins {block} {
   return $pins
 }
 
+# Clock nets with an input pin over the sizing aim whose driver has a larger size. The rerouting of a round
+# moves neighbouring wires, so a clock net can come out over the aim after its round (run record closure-9);
+# the stage goes on while any is left.
+proc clock_nets_to_size {block limit} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$driver ne "" && $worst > $limit
+        && [regexp {^(BUF|ICG)} [[$driver getMaster] getName]]
+        && ![regexp {^(BUFx24|ICGx8DC)_} [[$driver getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Repair
 # Only failing ends are repaired, and the router then takes up the nets whose pins were changed or moved.
 # Hold is judged and repaired under the fast corner's own derates, as in the earlier stages.
@@ -54,15 +84,20 @@ proc net_pins {block} {
 # Trunk nets get no repeaters here: the tree stage builds the trunk, and a repeater added after it is balanced
 # delays every register below it (run records signoff-9 and closure-6). The design is extracted again after
 # each round and repaired again while anything fails, up to four rounds.
+# In the first round, before the repair, scan flops that setup repair made larger go back to a smaller size
+# where the routed wires leave them 25 ps of setup slack and their output nets stay under 60 ps of slew
+# (flow/register_sizes.tcl); that saved 0.24 mW at the workload (run record closure-9).
+source $flow_dir/register_sizes.tcl
 for {set round 1} {$round <= 4} {incr round} {
   set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
   use_derates fast
   set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
   use_derates all
   set limits [sta::max_slew_violation_count]
-  puts [format "Eco: round %d, setup %.1f ps, hold %.1f ps, %d slew violations" \
-          $round $setup_slack $hold_slack $limits]
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $limits == 0} {
+  set clock_over [clock_nets_to_size $block 43.0]
+  puts [format "Eco: round %d, setup %.1f ps, hold %.1f ps, %d slew violations, %d clock nets over 43 ps" \
+          $round $setup_slack $hold_slack $limits $clock_over]
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $limits == 0 && $clock_over == 0} {
     break
   }
 
@@ -70,6 +105,10 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   lassign [size_clock_drivers $block 43.0 49.0 0] resized repeaters
   puts "Eco: $resized clock drivers resized, $repeaters repeaters"
+  if {$round == 1} {
+    lassign [downsize_registers 25.0 60.0] tried kept
+    puts "Eco: $kept of $tried larger scan flops made smaller"
+  }
   repair_design -slew_margin 5
   repair_timing -setup -setup_margin 15
   use_derates fast
