@@ -113,7 +113,7 @@ $(RRE_BUILD)/5_route.odb: $(RRE_STAMPS)/route.sha256
 
 # ECO: repair on the routed database, incremental global and detailed route
 eco: $(RRE_BUILD)/6_eco.odb
-$(RRE_STAMPS)/eco.sha256: $(RRE_BUILD)/5_route.odb $(RRE_SDC_INPUTS) $(RRE_LATE_SCRIPTS) flow/eco.tcl
+$(RRE_STAMPS)/eco.sha256: $(RRE_BUILD)/5_route.odb $(RRE_SDC_INPUTS) $(RRE_LATE_SCRIPTS) flow/eco.tcl flow/register_sizes.tcl
 $(RRE_BUILD)/6_eco.odb: $(RRE_STAMPS)/eco.sha256
 	$(RRE_ENV) laypnr -exit flow/eco.tcl > $(RRE_LOGS)/6_eco.log 2>&1 \
 	  || (tail -20 $(RRE_LOGS)/6_eco.log; exit 1)
