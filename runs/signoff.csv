@@ -5,16 +5,16 @@ rre,bench_header_rate_one_context_pct,50
 rre,bench_header_rate_one_engine_pct,50
 rre,bench_latency_max_cycles,11
 rre,bench_throughput_pct,100
-rre,cell_area_um2,20174.5
+rre,cell_area_um2,20086
 rre,core_area_um2,51777
 rre,die_area_um2,53770.1
 rre,excepted_endpoints,5092
 rre,exceptions,17
-rre,hold_slack_ns,0.008769
+rre,hold_slack_ns,0.010161
 rre,max_delays_ns,0.714
 rre,period_ns,0.714
-rre,power_mw,74.0075
-rre,setup_slack_ns,0.018761
+rre,power_mw,73.9158
+rre,setup_slack_ns,0.023383
 rre,synth_cells,78243
 rre,timed_endpoints,189114
-rre,wire_length_um,1.18787e+06
+rre,wire_length_um,1.18672e+06
