@@ -36,10 +36,12 @@ foreach clock [all_clocks] {
 # Worst paths from scan_en
 foreach side {max min} {
   puts $out "=== scan_en, $side"
-  puts $out [with_output_to_variable text {
-    report_checks -from [get_ports scan_en] -path_delay $side -group_path_count 3 -format full_clock_expanded \
-      -fields {slew cap fanout} -digits 2
-  }]
+  # The report runs in a scope of its own, which does not see the loop's variable, so the command carries it,
+  # and its text comes back in the named variable, not as the result.
+  set report [list report_checks -from [get_ports scan_en] -path_delay $side -group_path_count 3 \
+                -format full_clock_expanded -fields {slew cap fanout} -digits 2]
+  with_output_to_variable text $report
+  puts $out $text
   set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 100000 \
                -endpoint_path_count 1 -unique_paths_to_endpoint]
   set count 0
