@@ -36,3 +36,23 @@ closure-8g,1a34e32,final,19.0,0,9.0,,,,130419,flow's figures: clock driver pass 
 signoff-11,1a34e32,sign-off,18.8,0,8.8,,0,130419,20175,whole run from a clean checkout with --record: SIGNOFF FAIL on release 1.2 goals only (IR 1.716% against 1.7%; power 74.01 mW and clock power 14.52 mW open); clock skew 59.2 ps; ECO 2 rounds; own checks pass but the 45 ps clock pin target (45.6 ps)
 closure-8h,uncommitted,sign-off (slack power ir),8.4,0,8.3,,,,,development build: BUFx8 and BUFx12f clock buffers also off row ends; IR 1.686% but setup on a west input fell; not adopted
 closure-8i,uncommitted,final,12.9,0,8.2,,,,,flow's figures: closure-8h with the ECO stage aiming at +16 ps for four rounds; stopped at +12.9 ps; not adopted
+closure-9a,c947ed5,final,19.0,0,9.0,,,,130421,flow's figures: ECO sizes clock drivers over 43 ps; ECO 2 rounds; own clock pin 43.5 ps and spread 65.0 ps; trunk unchanged; adopted
+closure-9b,uncommitted,sign-off (power),15.7,0,9.8,,,,130467,development build: repair tool's power recovery after the tree stage; power 74.30 mW; SLVT 16.7%; dropped
+closure-9c,uncommitted,final,-1.2,-2.9,9.6,,,,133201,development build: no gate copies in the tree builder; root net split and moved off the port; 4 clock slews over after 4 ECO rounds; dropped
+closure-9d,uncommitted,sign-off (power ir),-7.1,-7.6,8.6,,,,131158,development build: M8 straps 1.6 um from the grid generator; new placement; IR 1.289%; power 73.74 mW; clock power 13.56 mW; dropped for setup
+closure-9e,uncommitted,sign-off (power ir),15.4,0,9.5,,,,130375,development build: M8 straps of both nets widened after the grid; IR 1.347%; power 74.34 mW; SLVT 17.4%; not adopted
+closure-9f,uncommitted,final,0.2,0,10.3,,,,132240,development build: 100 um between tree cells; root net split and moved off the port; 5 clock slews over; dropped
+closure-9g,8954c30,sign-off (power ir),18.9,0,9.0,,,,130428,VSS straps on M8 widened to 1.6 um after the grid; IR 1.358% (VDD east edge; VSS 1.333%); power 74.04 mW; adopted
+closure-9h,uncommitted,final,-15.7,-204.8,-15.9,,,,130749,development build: scan flops sized down at the end of the tree stage; final stage read port paths against a register picked before parasitics; dropped
+closure-9i,uncommitted,sign-off (power),16.8,0,7.7,,,,128500,development build: trunk aim 40 ps; power 73.70 mW; clock power 14.43 mW; own clock pin 48.3 ps and spread 86.6 ps; trunk changed in ECO; dropped
+closure-9j,uncommitted,sign-off (power ir slack),19.5,0,9.4,,,,128520,closure-9g with closure-9i; flow's final stage read hold +7.5 ps against sign-off's +9.4 ps; constraints read before parasitics; dropped
+closure-9k,uncommitted,sign-off (power),18.7,0,9.0,,,,130495,development build: scan flops sized down in the ECO stage's first round (3833 of 4841); power 73.77 mW; adopted
+closure-9l,uncommitted,sign-off (power ir slack),24.7,0,10.2,,,,130402,closure-9a 9g 9k and constraints read again on the wires; IR 1.368%; power 73.90 mW; clock power 14.54 mW; own clock pin 45.1 ps
+closure-9m,uncommitted,sign-off (power),-1.2,-1.2,9.2,,,,130152,development build: BUFx12f and BUFx8 port leaf buffers; 72 gate copies; clock power 15.10 mW; ECO 4 rounds; dropped
+closure-9n,fc1540a,sign-off (power ir slack electrical),23.4,0,10.2,,,,130510,closure-9l with ECO rounds while clock nets are over 43 ps: 3 rounds; own clock tree check passes (pin 43.4 ps; spread 66.2 ps); IR 1.369%; power 73.92 mW; clock power 14.55 mW
+closure-9o,uncommitted,sign-off (power),1.7,0,10.5,,,,129534,development build: leaf clusters of up to 24 registers; 1618 leaf buffers; power 71.81 mW; clock power 12.22 mW; root net moved off the port by a split; dropped
+closure-9p,uncommitted,eco (round 1),-1.2,,7.8,,,,,development build: closure-9o with the root buffer kept beside the port; later splits walked the next buffers out; stopped
+closure-9q,uncommitted,cts,,,,,,,,development builds of the tree stage alone: clusters of 16 20 and 32 registers or 30 um across gave 2462 2372 2290 and 2423 leaf buffers
+closure-9r,uncommitted,sign-off (power ir slack),11.6,0,3.0,,,,,development build: closure-9o with every split keeping its driver in place; power 71.51 mW; clock power 12.07 mW; own spread 97.6 ps; 48 port registers over the window at SS; dropped
+closure-9s,uncommitted,final,1.4,0,9.5,,,,,development build: closure-9o with every split copy beside its driver; ECO 4 rounds; own spread 125.1 ps and clock pin 48.2 ps; dropped
+signoff-12,fc1540a,sign-off,23.4,0,10.2,,0,130510,20086,whole run from a clean clone of 15db1e5 with --record: SIGNOFF OPEN on the two pending release 1.2 goals (power 73.92 mW and clock power 14.55 mW); IR 1.369% (VDD); clock skew 60.0 ps; ECO 3 rounds; own checks pass (clock pin 43.4 ps; spread 66.2 ps); make handoff passes
