@@ -31,9 +31,10 @@ it under the release bars; its record check found the 21 recorded figures equal:
 The views that go with this note were built by ``make handoff`` on the same build, and every read-back check
 passed.
 
-The layout that the flow builds at HEAD (commit 1a34e32, run signoff-11) is not a release: its whole run met every
-limit of the specification but ended in SIGNOFF FAIL on release 1.2's own IR target, with its power targets open
-(README, section Layout at HEAD). Only its scan enable figures are given here. Hand the top release 1.1's views.
+The layout that the flow builds at HEAD (commit fc1540a, run signoff-12) is not a release: its whole run met every
+limit of the specification and every release 1.2 target but power and clock power, and ended in SIGNOFF OPEN on
+those two (README, section Layout at HEAD). Only its scan enable figures are given here. Hand the top release
+1.1's views.
 
 Aged slack
 ----------
@@ -255,24 +256,24 @@ of the 25,458 scan flops and the 442 clock gates. The layout constraints time it
 so that the flow repairs it, and drop its setup there.
 
 Release 1.1's constraints held ``scan_en`` at 1 in shift, so its release runs timed no path from it. On the
-layout at HEAD (run signoff-11, commit 1a34e32), sign-off's slack check passed in shift at every corner (setup
-+156.2 ps and hold +23.4 ps at SS aged, the worst of all shift paths), and ``flow/scan_enable_report.tcl``, an
+layout at HEAD (run signoff-12, commit fc1540a), sign-off's slack check passed in shift at every corner (setup
++149.6 ps and hold +22.9 ps at SS aged, the worst of all shift paths), and ``flow/scan_enable_report.tcl``, an
 OpenSTA session on that run's parasitics with the same libraries, derates and SDC, gives the scan enable's own
 figures:
 
 ================================  =================  =================  ==========================================================================
 Figure                            SS aged            FF                 Pin
 ================================  =================  =================  ==========================================================================
-setup slack, scan flops           +4.630 ns          +5.881 ns          ``u_write_former.g_result[3].g_entry[10].word[11]$_DFF_P_/SE`` (SS)
-setup slack, clock gates          +4.684 ns          +5.894 ns          ``u_write_former.g_result[3].g_entry[7].u_gate.u_icg/SE``
-hold slack, scan flops            +55.0 ps           +29.9 ps           ``g_engine[1].u_engine.g_entry[2].u_entry.pending[5]$_DFF_P_/SE`` (SS)
-hold slack, clock gates           +115.2 ps          +67.3 ps           ``g_engine[1].u_engine.g_entry[3].u_entry.u_fields_gate.u_icg/SE``
-worst transition in the tree      53.1 ps            38.0 ps            ``rebuffer86499/A`` (SS), ``load_slew102055/A`` (FF)
-delay from the port to an SE pin  143.5 to 2,212.7   76.2 to 1,033.7
+setup slack, scan flops           +4.656 ns          +5.892 ns          ``u_write_former.g_result[3].g_entry[10].word[11]$_DFF_P_/SE`` (SS)
+setup slack, clock gates          +4.710 ns          +5.906 ns          ``u_write_former.g_result[3].g_entry[7].u_gate.u_icg/SE``
+hold slack, scan flops            +36.1 ps           +19.7 ps           ``g_engine[1].u_engine.g_entry[3].u_entry.pending[3]$_DFF_P_/SE`` (SS)
+hold slack, clock gates           +94.1 ps           +56.4 ps           ``g_engine[1].u_engine.g_entry[3].u_entry.u_fields_gate.u_icg/SE``
+worst transition in the tree      52.7 ps            31.6 ps            ``load_slew78467/A`` (SS)
+delay from the port to an SE pin  156.3 to 2,185.6   74.1 to 1,020.8
                                   ps                 ps
 ================================  =================  =================  ==========================================================================
 
-The tree has 48 levels of nets from the port. The same constraints on release 1.1's layout, checked with
+The tree has 47 levels of nets from the port. The same constraints on release 1.1's layout, checked with
 sign-off's slack, electrical, sdc, constrained and exceptions checks and the same session, gave hold of +1.3 ps at
 SS aged and +7.3 ps at FF at the scan flops' SE pins, because release 1.1's flow did not repair that hold.
 

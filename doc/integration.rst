@@ -11,6 +11,9 @@ gives what the top owner needs to place, connect, time and power the block.
 The figures below come from the release run signoff-10 (release 1.1), on the layout of commit 775be3d that ``make
 release`` built from a clean checkout (the whole run signoff-9 had built and passed the same layout), and from the
 project's own checks on that build. The hand-off note gives them in full, with the report lines behind them.
+Release 1.2 is not cut: the layout at HEAD (commit fc1540a, run signoff-12) meets every limit of the
+specification and every release 1.2 target but power and clock power (README, section Layout at HEAD). Integrate
+release 1.1.
 
 Views
 -----
@@ -83,7 +86,8 @@ Power
 The supply pins are the M9 straps: 46 of VDD and 47 of VSS, 1.6 um wide, running north to south over the
 full core height. The two nets alternate every 2.7 um, so each rail repeats every 5.4 um. Below them the grid
 ties M8, the M5 straps and the M1 and M2 rails together at the same 5.4 um pitch, and M5 straps reach the macros'
-M4 supply pins. Over the delay-line macros the M5 straps stand at a 2.16 um pitch per net, so that every slice's
+M4 supply pins. From commit 8954c30 on, the VSS straps on M8 are 1.6 um wide and the VDD straps 0.8 um; release
+1.1's M8 straps are all 0.8 um. Over the delay-line macros the M5 straps stand at a 2.16 um pitch per net, so that every slice's
 supply bars are reached four times per net (run record ir-1).
 
 The NIC top's bumps are expected to land on the block's own M9, with 16 um pads on a 50 um pitch per rail. The
@@ -99,7 +103,9 @@ With this pattern signoff-10 measured a static IR drop of 1.3341% (9.34 mV) on V
 at 73.17 mW of power in the workload (func mode, TT), against the specification's estimate of about 91 mW. The VSS
 figure comes from one spot, the end of a row segment beside delay-line macro 1 where two large clock buffers
 stand (hand-off note, section IR drop and power). A top with a grid of its own must leave the block at least these
-drops, so its own grid may drop at most 1.1659% on VDD and 0.3134% on VSS up to the block's straps. The figures are estimates, because the macros count with the
+drops, so its own grid may drop at most 1.1659% on VDD and 0.3134% on VSS up to the block's straps. On the layout
+at HEAD, which is not a release, run signoff-12 measured 1.369% (9.58 mV) on VDD, at the east core edge, and
+1.313% (9.19 mV) on VSS, at 73.92 mW. The figures are estimates, because the macros count with the
 specification's fixed power.
 
 Clocks

@@ -268,31 +268,33 @@ estimate, 8 ps under the 45 ps that the clock pins are held to. Most trunk nets 
 level adds 27 to 41 ps. Twelve levels at about 31 ps give 370 ps to the last trunk net, and the leaf buffer and
 wire bring the registers to about 400 ps at SS aged, with a spread that the release holds under 78 ps.
 
-The table gives the trunk of run signoff-11 by level: the tree stage's estimate against the routed layout, at SS
-aged (``cts_trunk_levels.rpt`` and ``final_trunk_levels.rpt`` in the build's reports).
+The table gives the trunk of run signoff-12 by level: the tree stage's estimate against the routed layout, at SS
+aged (``cts_trunk_levels.rpt`` and ``final_trunk_levels.rpt`` in the build's reports). The tree stage's trunk is
+the same as that of run signoff-11; the routed figures differ by the wider VSS straps on M8, which load the M7
+wires beneath them.
 
 =====  ====  ==========================================  ================  ==============  ===========
 Level  Nets  Drivers                                     Longest net, um   Worst slew, ps  Arrival, ps
 =====  ====  ==========================================  ================  ==============  ===========
-0      1     port                                        3 / 4             17.0 / 16.9     5 / 5
-1      1     BUFx24                                      72 / 72           25.6 / 24.0     43 / 41
-2      1     BUFx12f                                     76 / 79           33.9 / 34.1     78 / 76
-3      2     BUFx12f BUFx16f                             81 / 92           34.6 / 40.7     116 / 115
-4      4     BUFx12f                                     78 / 82           36.4 / 41.7     148 / 148
-5      8     BUFx12f BUFx16f BUFx6f BUFx8                76 / 77           34.2 / 33.8     178 / 179
-6      15    BUFx12f BUFx16f                             72 / 73           37.1 / 36.3     208 / 208
-7      27    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         102 / 102         35.9 / 36.1     234 / 234
-8      31    BUFx12f BUFx16f BUFx24 BUFx4f BUFx6f BUFx8  79 / 99           35.6 / 37.7     267 / 266
-9      23    BUFx12f BUFx16f BUFx6f                      54 / 64           28.3 / 27.9     308 / 308
-10     42    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         59 / 66           23.6 / 23.0     326 / 326
-11     29    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         58 / 66           31.9 / 38.3     364 / 364
-12     11    BUFx12f BUFx4f BUFx6f BUFx8                 31 / 34           27.6 / 28.5     365 / 366
+0      1     port                                        3 / 4             17.0 / 17.0     5 / 5
+1      1     BUFx24                                      72 / 72           25.6 / 24.5     43 / 42
+2      1     BUFx12f                                     76 / 79           33.9 / 34.4     78 / 77
+3      2     BUFx12f BUFx16f                             81 / 93           34.6 / 42.1     116 / 116
+4      4     BUFx12f                                     78 / 83           36.4 / 42.2     148 / 150
+5      8     BUFx12f BUFx16f BUFx6f BUFx8                76 / 77           34.2 / 33.3     178 / 180
+6      15    BUFx12f BUFx16f                             72 / 73           37.1 / 36.4     208 / 209
+7      27    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         102 / 102         35.9 / 35.7     234 / 235
+8      31    BUFx12f BUFx16f BUFx24 BUFx4f BUFx6f BUFx8  79 / 99           35.6 / 36.9     267 / 268
+9      23    BUFx12f BUFx16f BUFx6f                      54 / 64           28.3 / 28.2     308 / 310
+10     42    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         59 / 66           23.6 / 23.3     326 / 328
+11     29    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         58 / 67           31.9 / 37.7     364 / 367
+12     11    BUFx12f BUFx4f BUFx6f BUFx8                 31 / 34           27.6 / 28.5     365 / 369
 =====  ====  ==========================================  ================  ==============  ===========
 
 Each pair is the tree stage's estimate and the routed layout. A net's length is its routed wire, or in the tree
 stage the half perimeter of its pins, over all its loads, and the arrival is the mean at the level's loads.
 Level 0 is the wire from the pin to the root buffer. The routed wires are up to 25% longer than the estimate,
-where the router detours on M6 and M7, and the worst routed slew of the main trunk is 41.7 ps, at level 4.
+where the router detours on M6 and M7, and the worst routed slew of the main trunk is 42.2 ps, at level 4.
 
 Every change to the trunk happens in the tree stage, before the macro clocks are tapped: drivers are sized to the
 37 ps aim, a net that the largest buffer cannot hold is split by a copy of its driver, so that every load keeps its
@@ -301,7 +303,10 @@ on M4 and M5 and cannot cross a macro, so registers, gates and buffers cut off f
 move to a near leaf of the same clock source, or get a copy of their driver, whose input net is a trunk net and
 crosses on M6 and M7. After the tree stage no cell is added to, moved on or removed from a trunk net: the route
 and ECO stages hold every trunk cell in place and may only size a driver where its larger size fits, and the
-project's clock tree check compares the routed trunk with the tree stage's.
+project's clock tree check compares the routed trunk with the tree stage's. On the routed wires the ECO stage
+sizes up, in place, the driver of every clock net with a pin over 43 ps at SS aged, 2 ps under the release's
+45 ps clock pin target, and goes on for another round while such a net is left, because its rerouting moves
+neighbouring clock wires too (run record closure-9).
 
 Each macro clock pin has a BUFx16f of its own, on a tap net that brings it about 40 ps ahead of the mean register
 arrival at FF. A pin with no tap within 40 um that gives that lead to 6 ps, such as those of engine 1's banks in
@@ -692,6 +697,13 @@ The M1 and M2 rails alone drop about 2.3% over 50 um at this density, and the dr
 grows with the square of its length. The rails are therefore tied to M5 straps every 5.4 um, which brings their
 share to about (5.4 / 50)\ :sup:`2` x 2.3%, or 0.03%, and the M5 straps reach the M8 and M9 mesh at the same
 pitch. M5 straps also run over the macros to their M4 supply pins.
+
+Between the bump columns, 50 um apart per rail, the current runs east and west on the M8 straps. The assumed
+bump map puts the westmost VSS column 30 um in from the west core edge, where the ingress port registers draw
+the most current, so the VSS straps on M8 are 1.6 um wide, like the M9 straps, and the VDD straps 0.8 um; that
+took the worst drop from 1.716% on VSS to 1.36% on VDD at the east edge (run record closure-9). Both nets at 1.6 um
+gained 0.01 points more and cost 3.6 ps of setup in the flow, from the capacitance they add to the M7 wires
+beneath them.
 
 The static IR drop per rail is measured by the sign-off run and recorded in the README's table of targets.
 
