@@ -59,6 +59,7 @@ closure-9p  closure-9o, and a split root net keeps its driver beside the clock p
 closure-9q  tree stage alone: leaf clusters of up to 16, 20 or 32 registers, or 30 um across             no
 closure-9r  closure-9o, and every split keeps its driver in place and sets the copy halfway out          no
 closure-9s  closure-9o, and every split sets its copy beside its driver                                  no
+closure-9t  closure-9r, and the tree builder's own evening-out after the trunk pass                      no
 ==========  ==========================================================================================  ============
 
 =====  ===========  ===========  ======  ==========  =======  ======  ========  =====================================
@@ -85,6 +86,7 @@ base   +19.0        +9.0         2       45.6        74.01    14.52   1.716%    
        round 1)
 9r     +10.4        +9.6         2       46.0        71.51    12.07   1.308%    sign-off setup +11.6, hold +3.0 ps
 9s     +1.4         +9.5         4       48.2                                   spread 125.1 ps
+9t     +5.9         +9.7         4       54.6                                   spread 95.2 ps; macro lead +3.9 ps
 =====  ===========  ===========  ======  ==========  =======  ======  ========  =====================================
 
 Blank cells were not run. Power, clock power and IR come from ``signoff run --only power,ir`` (closure-9i,
@@ -161,7 +163,11 @@ of engine 3, the earliest on gated leaves of the completion queue (395.0 ps). A 
 sets its copy halfway out gives its two halves different delays, which the tree builder's balance does not see;
 we take that to be the cause, but did not trace it net by net. With the copy set beside its driver instead
 (closure-9s), both halves keep the same start, but the long wires stay, the ECO stage swung between +9.2 and
--17.3 ps over four rounds and ended at +1.4 ps, and the spread grew to 125.1 ps, with five clock pins over 45 ps. Other cluster limits, tried on the tree stage alone (closure-9q), did not cut the leaves:
+-17.3 ps over four rounds and ended at +1.4 ps, and the spread grew to 125.1 ps, with five clock pins over 45 ps. The tree tool's own evening-out of a standing
+tree, with a 25 ps skew limit, run on closure-9r's tree after the trunk pass (closure-9t), changed 542
+clock cells and connections and took its own skew estimate from 74.4 to 59.0 ps, but once routed the spread was
+95.2 ps, two level-3 trunk pins read 54.6 ps, over the 50 ps limit, and four macro clock pins lost their lead
+(+3.9 ps at worst). Other cluster limits, tried on the tree stage alone (closure-9q), did not cut the leaves:
 2,462 leaf buffers at 16 registers, 2,372 at 20, 2,290 at 32, and 2,423 at 30 um across. Clusters of 24 are
 where the clock power is, and balancing their tree, port leaves included, is the next step.
 

@@ -56,3 +56,4 @@ closure-9q,uncommitted,cts,,,,,,,,development builds of the tree stage alone: cl
 closure-9r,uncommitted,sign-off (power ir slack),11.6,0,3.0,,,,,development build: closure-9o with every split keeping its driver in place; power 71.51 mW; clock power 12.07 mW; own spread 97.6 ps; 48 port registers over the window at SS; dropped
 closure-9s,uncommitted,final,1.4,0,9.5,,,,,development build: closure-9o with every split copy beside its driver; ECO 4 rounds; own spread 125.1 ps and clock pin 48.2 ps; dropped
 signoff-12,fc1540a,sign-off,23.4,0,10.2,,0,130510,20086,whole run from a clean clone of 15db1e5 with --record: SIGNOFF OPEN on the two pending release 1.2 goals (power 73.92 mW and clock power 14.55 mW); IR 1.369% (VDD); clock skew 60.0 ps; ECO 3 rounds; own checks pass (clock pin 43.4 ps; spread 66.2 ps); make handoff passes
+closure-9t,uncommitted,final,5.9,0,9.7,,,,,development build: closure-9r with the tree tool evening out the tree after the trunk pass; ECO 4 rounds; own spread 95.2 ps; level-3 trunk pins 54.6 ps; macro lead +3.9 ps; dropped
