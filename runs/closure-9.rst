@@ -150,7 +150,10 @@ buffers in place of 2,316 and 95 gate copies in place of 208, and closure-9o rea
 root net and moved the root buffer to the middle of its half, so that the clock port drove 200 um of wire
 itself, far over the slew limit; the same had broken closure-9c and closure-9f. Keeping the root buffer beside
 the port (closure-9p) did not stop the passes from walking the next buffers out, one split after another: the
-port drove 97 um and level-1 nets reached 239 um. The builder's own tree was sound (root at the port, then 51 and
+port drove 97 um and level-1 nets reached 239 um. With both buffers of a split root net left beside the port,
+on the tree of closure-9f (100 um between cells; tree stage alone, closure-9u), the port drove 43 um in place of 341 um, but
+the level-1 nets reached 240 um at 156 ps; that guard alone does not make such a tree usable, and HEAD keeps the
+split as it was. The builder's own tree was sound (root at the port, then 51 and
 58 um to the next levels, read from the database written right after the builder); the splits broke it. With
 every split keeping its driver in place and only the copy moving out (closure-9r), the trunk held: 16 um from
 the port, no level over 93 um and no trunk slew over 37.5 ps in the tree stage, two ECO rounds and setup +10.4 ps

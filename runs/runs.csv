@@ -57,3 +57,4 @@ closure-9r,uncommitted,sign-off (power ir slack),11.6,0,3.0,,,,,development buil
 closure-9s,uncommitted,final,1.4,0,9.5,,,,,development build: closure-9o with every split copy beside its driver; ECO 4 rounds; own spread 125.1 ps and clock pin 48.2 ps; dropped
 signoff-12,fc1540a,sign-off,23.4,0,10.2,,0,130510,20086,whole run from a clean clone of 15db1e5 with --record: SIGNOFF OPEN on the two pending release 1.2 goals (power 73.92 mW and clock power 14.55 mW); IR 1.369% (VDD); clock skew 60.0 ps; ECO 3 rounds; own checks pass (clock pin 43.4 ps; spread 66.2 ps); make handoff passes
 closure-9t,uncommitted,final,5.9,0,9.7,,,,,development build: closure-9r with the tree tool evening out the tree after the trunk pass; ECO 4 rounds; own spread 95.2 ps; level-3 trunk pins 54.6 ps; macro lead +3.9 ps; dropped
+closure-9u,uncommitted,cts,,,,,,,,development build of the tree stage alone: closure-9f with both buffers of a split root net beside the port; port net 43 um (was 341 um) but level-1 nets 240 um at 156 ps; not adopted
