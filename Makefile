@@ -72,11 +72,12 @@ handoff: views | $(RRE_CHECKS)
 	  sdc $(foreach mode,func shift capture,--sdc $(RRE_BUILD)/views/rre_$(mode).sdc) --netlist $(RRE_BUILD)/views/rre.v \
 	  | tee $(RRE_CHECKS)/views_sdc.rpt
 
-# The whole sign-off from a clean checkout, then the project's own checks
+# The whole sign-off from a clean checkout, then the project's own checks and the recovery report
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
 signoff: gds longlife macro_power
 	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
+	$(MAKE) recovery_report
 
 # The release bars on the layout that make signoff has built; no item may be open
 release: gds longlife macro_power
