@@ -185,6 +185,26 @@ equiv: $(RRE_BUILD)/final.odb tools/equiv.yaml flow/netlist_without_ports.py
 	  || (tail -20 $(abspath $(RRE_LOGS))/10_equiv.log; exit 1)
 	tail -3 $(RRE_LOGS)/10_equiv.log
 
+# Recovery report (laypnr reads each stage's database)
+# Every standard cell that the flow added after synthesis, by stage, repair and what it serves, with its
+# power at the workload from the sign-off power run. It runs after sign-off, whose power table it needs.
+RRE_RECOVERY = $(RRE_BUILD)/recovery
+RRE_RECOVERY_STAGES := floorplan place cts route eco final
+RRE_POWER_TABLE ?= build/signoff/rre/power/instances.tsv
+RRE_SIGNOFF_REPORT ?= build/signoff/rre/report.json
+
+.PHONY: recovery_report
+recovery_report: $(RRE_BUILD)/final.odb | $(RRE_LOGS)
+	rm -rf $(RRE_RECOVERY)
+	for stage in $(RRE_RECOVERY_STAGES); do \
+	  $(RRE_ENV) RECOVERY_STAGE=$$stage RECOVERY_WORK=$(abspath $(RRE_RECOVERY)) \
+	    laypnr -exit flow/recovery_dump.tcl > $(RRE_LOGS)/11_recovery_$$stage.log 2>&1 \
+	    || { tail -5 $(RRE_LOGS)/11_recovery_$$stage.log; exit 1; }; \
+	done
+	set -o pipefail; $(PYTHON) flow/recovery_report.py --work $(RRE_RECOVERY) --netlist $(RRE_BUILD)/synth.v \
+	  --power $(RRE_POWER_TABLE) --signoff-report $(RRE_SIGNOFF_REPORT) \
+	  --out $(RRE_RECOVERY)/recovery.rpt --csv $(RRE_RECOVERY)/recovery.csv | tee $(RRE_RECOVERY)/recovery.log
+
 clean_layout:
 	rm -f $(RRE_BUILD)/2_floorplan.* $(RRE_BUILD)/3_place.* $(RRE_BUILD)/4_cts.* $(RRE_BUILD)/5_route.* \
 	  $(RRE_BUILD)/6_eco.* $(RRE_BUILD)/final.* $(RRE_BUILD)/place.png $(RRE_BUILD)/final.png $(RRE_STAMPS)/*
