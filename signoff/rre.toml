@@ -130,7 +130,11 @@ max = 1.7
 
 [[goal]]
 figure = "power_mw"
-max = 73.17
+max = 72.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 19500
 
 [[goal]]
 figure = "clock_power_mw"
