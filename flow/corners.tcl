@@ -38,3 +38,16 @@ foreach {corner tag} {slow SS fast FF} {
 proc use_derates {role} {
   source [file join $::env(LONGLIFE_DIR) longlife_$role.tcl]
 }
+
+# Hold repair
+# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which the list of cells kept out bars
+# with the other fractional sizes. The ingress port paths, with a minimum input delay of 0, took five or six
+# BUFx2 each at FF, and the hold buffers drew 2.2 mW at the workload on the layout of run signoff-12; with
+# delay cells they drew 0.9 mW (run record closure-10).
+proc repair_hold {hold_margin setup_margin} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  use_derates fast
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  use_derates all
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}

@@ -416,9 +416,7 @@ source $flow_dir/stage_report.tcl
 repair_design
 detailed_placement
 repair_timing -setup -setup_margin 5
-use_derates fast
-repair_timing -hold -hold_margin 6 -setup_margin 40
-use_derates all
+repair_hold 6 40
 repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement -verbose

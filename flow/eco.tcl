@@ -111,9 +111,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   repair_design -slew_margin 5
   repair_timing -setup -setup_margin 15
-  use_derates fast
-  repair_timing -hold -hold_margin 8 -setup_margin 30
-  use_derates all
+  repair_hold 8 30
   detailed_placement
   set touched 0
   dict for {name pins} [net_pins $block] {

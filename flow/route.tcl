@@ -34,9 +34,7 @@ report_stage groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3
-use_derates fast
-repair_timing -hold -hold_margin 5 -setup_margin 40
-use_derates all
+repair_hold 5 40
 repair_timing -setup -setup_margin 3
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
