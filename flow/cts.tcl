@@ -421,6 +421,10 @@ repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement -verbose
 
+# The scan_en tree is free again for the repairs of the later stages
+unset_dont_touch [get_cells scan_en_tree_*]
+unset_dont_touch [get_nets scan_en_tree_*]
+
 # Leaves across macros, once more, after the macro taps and the repair have moved cells
 estimate_parasitics -placement
 lassign [reconnect_across_macros $block taps] moved copies

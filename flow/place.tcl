@@ -44,6 +44,7 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # Scan chains
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+source $flow_dir/scan_enable_tree.tcl
 
 # Repair
 # The transition limits of the long-life set-up give scan_en and the other wide nets their buffer trees here.
