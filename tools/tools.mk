@@ -71,7 +71,7 @@ $(RRE_BUILD)/2_floorplan.odb: $(RRE_STAMPS)/floorplan.sha256
 # Placement: global placement, scan chains, repair, detailed placement
 place: $(RRE_BUILD)/3_place.odb
 $(RRE_STAMPS)/place.sha256: $(RRE_BUILD)/2_floorplan.odb $(RRE_SDC_INPUTS) \
-  $(addprefix flow/,setup.tcl rc.tcl place.tcl scan_stitch.tcl)
+  $(addprefix flow/,setup.tcl rc.tcl place.tcl scan_stitch.tcl scan_enable_tree.tcl)
 $(RRE_BUILD)/3_place.odb: $(RRE_STAMPS)/place.sha256
 	$(RRE_ENV) laypnr -exit flow/place.tcl > $(RRE_LOGS)/3_place.log 2>&1 \
 	  || (tail -20 $(RRE_LOGS)/3_place.log; exit 1)
