@@ -653,6 +653,11 @@ proc report_trunk_levels {block file} {
     if {$drivers eq ""} {
       set drivers port
     }
+    # A level whose trunk nets reach no buffer at all ends the table
+    if {[llength $slews] == 0} {
+      puts $report "$level: [llength $wires] trunk nets without loads"
+      break
+    }
     puts $report [format "%5d %5d %-34s %9.1f %9.1f %9.1f %9.1f %9.1f" $level [llength $wires] $drivers \
                     [expr {[tcl::mathop::+ {*}$wires] / [llength $wires]}] [tcl::mathfunc::max {*}$wires] \
                     [tcl::mathfunc::max {*}$slews] [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] \
