@@ -86,9 +86,8 @@ proc clock_nets_to_size {block limit} {
 # each round and repaired again while anything fails, up to four rounds.
 # In the first round, before the repair, scan flops that setup repair made larger go back to a smaller size
 # where the routed wires leave them 25 ps of setup slack and their output nets stay under 60 ps of slew
-# (flow/register_sizes.tcl); that saved 0.24 mW at the workload (run record closure-9). Buffers and inverters
-# on data nets with 30 ps of setup slack then step down in size under the same slew aim, which took 585 um2 of
-# cell area off the layout of development build closure-10q (closure-10s, run record closure-10).
+# (flow/register_sizes.tcl); that saved 0.24 mW at the workload (run record closure-9). The buffers and
+# inverters are stepped down in the route stage, before detailed routing.
 source $flow_dir/register_sizes.tcl
 for {set round 1} {$round <= 4} {incr round} {
   set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
@@ -110,8 +109,6 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$round == 1} {
     lassign [downsize_registers 25.0 60.0] tried kept
     puts "Eco: $kept of $tried larger scan flops made smaller"
-    lassign [downsize_buffers 30.0 60.0] tried steps
-    puts "Eco: $steps size steps down on $tried buffers and inverters with slack"
   }
   repair_design -slew_margin 5
   repair_timing -setup -setup_margin 15

@@ -36,6 +36,14 @@ repair_design
 repair_timing -setup -setup_margin 3
 repair_hold 5 40
 repair_timing -setup -setup_margin 3
+
+# Buffers and inverters on data nets with 30 ps of setup slack step down in size under a 60 ps slew aim. Done
+# in the ECO stage, this took 585 um2 of cell area off the layout of closure-10q, but its rerouting of some
+# 46,000 nets also moved the trunk wires; here the router lays every wire once (run record closure-10).
+source $flow_dir/register_sizes.tcl
+lassign [downsize_buffers 30.0 60.0] tried steps
+puts "Route: $steps size steps down on $tried buffers and inverters with slack"
+repair_hold 5 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
