@@ -104,7 +104,7 @@ $(RRE_BUILD)/4_cts.odb: $(RRE_STAMPS)/cts.sha256
 
 # Routing: global route, repair, detailed route
 route: $(RRE_BUILD)/5_route.odb
-$(RRE_STAMPS)/route.sha256: $(RRE_BUILD)/4_cts.odb $(RRE_SDC_INPUTS) $(RRE_LATE_SCRIPTS) flow/route.tcl
+$(RRE_STAMPS)/route.sha256: $(RRE_BUILD)/4_cts.odb $(RRE_SDC_INPUTS) $(RRE_LATE_SCRIPTS) flow/route.tcl flow/register_sizes.tcl
 $(RRE_BUILD)/5_route.odb: $(RRE_STAMPS)/route.sha256
 	$(RRE_ENV) laypnr -exit flow/route.tcl > $(RRE_LOGS)/5_route.log 2>&1 \
 	  || (tail -20 $(RRE_LOGS)/5_route.log; exit 1)
