@@ -3,6 +3,12 @@
 set core_period 714
 set reg_period 5000
 
+# The synchroniser bounds cover their D pins alone, as in the shift mode, so that hold repair also sees the
+# scan paths into the first stages. With the whole cell bounded, a chain's path into
+# u_reg_port.u_read_request_sync.stage[0] was never repaired and sign-off read 7.0 ps of hold there in the shift
+# mode (development build closure-10x).
+set crossing_data_pins_only 1
+
 source [file join [file dirname [file normalize [info script]]] rre_common.tcl]
 
 # The scan pins are left free here so that hold repair also sees the scan inputs of the flops. Every sign-off
