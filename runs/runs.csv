@@ -58,3 +58,15 @@ closure-9s,uncommitted,final,1.4,0,9.5,,,,,development build: closure-9o with ev
 signoff-12,fc1540a,sign-off,23.4,0,10.2,,0,130510,20086,whole run from a clean clone of 15db1e5 with --record: SIGNOFF OPEN on the two pending release 1.2 goals (power 73.92 mW and clock power 14.55 mW); IR 1.369% (VDD); clock skew 60.0 ps; ECO 3 rounds; own checks pass (clock pin 43.4 ps; spread 66.2 ps); make handoff passes
 closure-9t,uncommitted,final,5.9,0,9.7,,,,,development build: closure-9r with the tree tool evening out the tree after the trunk pass; ECO 4 rounds; own spread 95.2 ps; level-3 trunk pins 54.6 ps; macro lead +3.9 ps; dropped
 closure-9u,uncommitted,cts,,,,,,,,development build of the tree stage alone: closure-9f with both buffers of a split root net beside the port; port net 43 um (was 341 um) but level-1 nets 240 um at 156 ps; not adopted
+closure-10g,uncommitted,final,15.4,0,9.2,,,129342,19914,development build: hold repair with the kit's delay cells; sign-off power 72.74 mW; clock power 14.54 mW; hold cells 0.88 mW (was 2.23); kept
+closure-10i,uncommitted,final,12.5,0,8.6,,,128929,19819,development build: repairs give slack beyond their margin to area; sign-off power 74.09 mW (trunk of 718 buffers); dropped
+closure-10j,uncommitted,final,14.9,0,10.0,,,127837,19590,development build: closure-10g and 10i; sign-off power 72.58 mW; clock power 14.53 mW; dropped
+closure-10m,uncommitted,final,4.4,0,11.2,,,125290,19524,development build: closure-10j with the scan_en tree by location; 2220 scan_en cells (was 3978); kept without closure-10i
+closure-10o,uncommitted,final,7.6,0,9.5,,,,,development build on signoff-12's placement: leaves of 24 registers with the tree evened out; sign-off power 70.93 mW; clock power 11.62 mW; clock pin 48.1 ps; spread 74.7 ps; dropped
+closure-10p,uncommitted,final,-17.8,-44.3,10.5,,,125368,19500,development build: closure-10g 10i 10m and 10o; credit path 75 ps skew; dropped
+closure-10q,uncommitted,final,12.2,0,10.1,,,124687,19506,development build: closure-10p without 10i; own spread 103.2 ps; 3 port registers 38.1 ps early at SS; dropped
+closure-10s,uncommitted,sign-off (power ir slack electrical),17.1,0,7.5,,,124879,18921,development build: closure-10q with ECO buffer sizes stepped down; power 70.51 mW; clock power 13.65 mW; hold at SS on a macro read path; dropped with its tree
+closure-10t,uncommitted,sign-off (power ir slack electrical),19.8,0,7.4,,,126466,19068,development build: closure-10s on the tree stage of signoff-12; power 72.49 mW; clock power 15.52 mW; own clock pin 47.0 ps and spread 84.7 ps
+closure-10v,uncommitted,sign-off (power ir slack electrical),17.7,0,8.8,,,129179,19289,development build: closure-10t on signoff-12's placement; power 71.73 mW; clock power 14.54 mW; own clock pin 46.2 ps; spread 82.7 ps; macro lead +24.7 ps
+closure-10w,uncommitted,final,15.2,0,9.0,,,129473,19298,development build: closure-10v with sizes stepped down in the route stage; trunk pin 54.1 ps over the limit; dropped
+closure-10x,uncommitted,sign-off (power ir slack electrical),20.3,0,7.0,,,126118,19046,development build: closure-10t with sizes stepped down in the route stage; power 72.33 mW; clock power 15.54 mW; own clock pin 47.5 ps; spread 72.5 ps; shift hold into a synchroniser 7.0 ps; kept
