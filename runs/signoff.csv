@@ -5,16 +5,16 @@ rre,bench_header_rate_one_context_pct,50
 rre,bench_header_rate_one_engine_pct,50
 rre,bench_latency_max_cycles,11
 rre,bench_throughput_pct,100
-rre,cell_area_um2,20086
+rre,cell_area_um2,19041.4
 rre,core_area_um2,51777
 rre,die_area_um2,53770.1
 rre,excepted_endpoints,5092
 rre,exceptions,17
-rre,hold_slack_ns,0.010161
+rre,hold_slack_ns,0.009873
 rre,max_delays_ns,0.714
 rre,period_ns,0.714
-rre,power_mw,73.9158
-rre,setup_slack_ns,0.023383
+rre,power_mw,72.2822
+rre,setup_slack_ns,0.017768
 rre,synth_cells,78243
 rre,timed_endpoints,189114
-rre,wire_length_um,1.18672e+06
+rre,wire_length_um,1.19498e+06
