@@ -41,6 +41,8 @@ REPAIRS = [
     (r"^input\d+$", "port buffers", "input*"),
     (r"^output\d+$", "port buffers", "output*"),
     (r"_port_buffer\d*$", "port buffers", "*_port_buffer"),
+    (r"^scan_en_tree_\d+_\d+$", "scan_en tree", "scan_en_tree_*"),
+    (r"^scan_en_delay_\d+$", "scan_en tree", "scan_en_delay_*"),
     (r"^port_leaf_\d+$", "clock tree", "port_leaf_*"),
     (r"_split_\d+$", "clock tree passes", "*_split_N"),
     (r"_gate_buffer_\d+$", "clock tree passes", "*_gate_buffer_N"),
