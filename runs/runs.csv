@@ -70,3 +70,4 @@ closure-10t,uncommitted,sign-off (power ir slack electrical),19.8,0,7.4,,,126466
 closure-10v,uncommitted,sign-off (power ir slack electrical),17.7,0,8.8,,,129179,19289,development build: closure-10t on signoff-12's placement; power 71.73 mW; clock power 14.54 mW; own clock pin 46.2 ps; spread 82.7 ps; macro lead +24.7 ps
 closure-10w,uncommitted,final,15.2,0,9.0,,,129473,19298,development build: closure-10v with sizes stepped down in the route stage; trunk pin 54.1 ps over the limit; dropped
 closure-10x,uncommitted,sign-off (power ir slack electrical),20.3,0,7.0,,,126118,19046,development build: closure-10t with sizes stepped down in the route stage; power 72.33 mW; clock power 15.54 mW; own clock pin 47.5 ps; spread 72.5 ps; shift hold into a synchroniser 7.0 ps; kept
+signoff-13,48840d8,sign-off,17.8,0,9.9,,0,126126,19041,whole run from a clean clone of 48840d8 with --record: SIGNOFF OPEN on the one pending release 1.2 goal (clock power 15.53 mW); power 72.28 mW; cell area 19041 um2; clock skew 66.5 ps; IR 1.299%; ECO 3 rounds; own clock tree check misses the macro lead (+24.2 ps at 2 of 30 pins; bar 25); other own checks pass; make handoff passes; recovery report 53079 added cells 4161 um2 21.02 mW
