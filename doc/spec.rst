@@ -344,6 +344,16 @@ domain. Every chain begins and ends on an ungated flop, and no synchronizer's fi
 free in ``shift`` (both clocks 10 ns), where its tree to every SE pin is timed against the 30% scan port budget,
 because the tester switches it at the shift clock.
 
+The ``scan_en`` tree is built by location after placement, in place of the buffers that timing-driven placement
+strings along it for the transition limit (3,972 in chains up to 46 levels deep on the layout of signoff-12).
+A BUFx6f leaf drives up to 16 enable pins within 12 um, about 52 ps at SS aged on the placed wires, and BUFx8,
+BUFx12f and BUFx16f levels above take up to eight and then six buffers each. Three HB4xp67 beside the port buffer
+hold the whole tree back by about 110 ps at FF: the enable has a minimum input delay of 0 against the mean clock
+arrival, and without them hold repair would pad the late registers' enable pins one by one. The two lower levels
+are kept from the tree stage's setup repair, which otherwise takes them apart into chains again. The layout
+constraints bound the synchronisers' D pins alone, as the shift mode does, so that hold repair also covers the
+scan paths into their first stages.
+
 Long-life set-up
 ----------------
 
@@ -706,6 +716,19 @@ gained 0.01 points more and cost 3.6 ps of setup in the flow, from the capacitan
 beneath them.
 
 The static IR drop per rail is measured by the sign-off run and recorded in the README's table of targets.
+
+**Power and area recovery.** About 43% of the standard cells are added by the flow after synthesis, and the
+project's recovery report (``make recovery_report``) lists them by stage, repair and what they serve, with their
+power at the workload from the sign-off power run. Three classes were changed at their cause (run record
+closure-10). Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the list of cells kept out bars
+with the other fractional sizes, so an ingress port path with its minimum input delay of 0 takes one or two delay
+cells at FF in place of five or six BUFx2; the hold cells' power fell from 2.23 to 0.88 mW. The ``scan_en`` tree
+is built by location (section Clocks, resets and test). In the route stage, before detailed routing, every data
+buffer and inverter with 30 ps of setup slack at its output steps down in size, within its threshold voltage,
+while that slack holds and its loads stay under 60 ps of slew. On the layout of run signoff-13 the flow added 53,079 cells of 4,161 um2 (signoff-12: 57,457 and
+5,150 um2), the cell area was 19,041 um2 and the power at the workload 72.28 mW, against 20,086 um2 and 73.92 mW.
+Clock power rose to 15.53 mW, because the tree builder made a trunk of 851 buffers on the new placement where it
+had made 607.
 
 Size
 ----
