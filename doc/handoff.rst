@@ -31,10 +31,9 @@ it under the release bars; its record check found the 21 recorded figures equal:
 The views that go with this note were built by ``make handoff`` on the same build, and every read-back check
 passed.
 
-The layout that the flow builds at HEAD (commit fc1540a, run signoff-12) is not a release: its whole run met every
-limit of the specification and every release 1.2 target but power and clock power, and ended in SIGNOFF OPEN on
-those two (README, section Layout at HEAD). Only its scan enable figures are given here. Hand the top release
-1.1's views.
+The layout that the flow builds at HEAD (commit 48840d8, run signoff-13) is not a release: its whole run met every
+limit of the specification and every release 1.2 goal but clock power, and ended in SIGNOFF OPEN on that one
+(README, section Layout at HEAD). Only its scan enable figures are given here. Hand the top release 1.1's views.
 
 Aged slack
 ----------
@@ -251,31 +250,35 @@ Scan enable
 ``scan_en`` is timed in the shift mode, at the 10 ns shift clock, because the tester switches it between the
 last shift pulse and the capture pulse at that clock. The func and capture modes hold it at 0. Its budget is the
 specification's share for scan ports, 30% of the clock that times it, an input delay of 0 to 3.0 ns from the mean
-arrival of ``core_clk``. The path runs from the port through the tree that the flow's repair built to the SE pins
-of the 25,458 scan flops and the 442 clock gates. The layout constraints time its hold at the functional period,
+arrival of ``core_clk``. The path runs from the port through its buffer tree to the SE pins of the 25,458 scan
+flops and the 442 clock gates. The layout constraints time its hold at the functional period,
 so that the flow repairs it, and drop its setup there.
 
-Release 1.1's constraints held ``scan_en`` at 1 in shift, so its release runs timed no path from it. On the
-layout at HEAD (run signoff-12, commit fc1540a), sign-off's slack check passed in shift at every corner (setup
-+149.6 ps and hold +22.9 ps at SS aged, the worst of all shift paths), and ``flow/scan_enable_report.tcl``, an
-OpenSTA session on that run's parasitics with the same libraries, derates and SDC, gives the scan enable's own
-figures:
+Release 1.1's constraints held ``scan_en`` at 1 in shift, so its release runs timed no path from it. At HEAD the
+placement's buffers on ``scan_en`` are replaced by a tree built by location, behind three delay cells
+(specification, section Clocks, resets and test). On the layout at HEAD (run signoff-13, commit 48840d8),
+sign-off's slack check passed in shift at every corner (setup +131.9 ps and hold +20.6 ps at SS aged, the worst
+of all shift paths), and ``flow/scan_enable_report.tcl``, an OpenSTA session in OpenROAD on that run's parasitics
+with the same libraries, derates and SDC, gives the scan enable's own figures:
 
 ================================  =================  =================  ==========================================================================
 Figure                            SS aged            FF                 Pin
 ================================  =================  =================  ==========================================================================
-setup slack, scan flops           +4.656 ns          +5.892 ns          ``u_write_former.g_result[3].g_entry[10].word[11]$_DFF_P_/SE`` (SS)
-setup slack, clock gates          +4.710 ns          +5.906 ns          ``u_write_former.g_result[3].g_entry[7].u_gate.u_icg/SE``
-hold slack, scan flops            +36.1 ps           +19.7 ps           ``g_engine[1].u_engine.g_entry[3].u_entry.pending[3]$_DFF_P_/SE`` (SS)
-hold slack, clock gates           +94.1 ps           +56.4 ps           ``g_engine[1].u_engine.g_entry[3].u_entry.u_fields_gate.u_icg/SE``
-worst transition in the tree      52.7 ps            31.6 ps            ``load_slew78467/A`` (SS)
-delay from the port to an SE pin  156.3 to 2,185.6   74.1 to 1,020.8
+setup slack, scan flops           +5.335 ns          +6.225 ns          ``g_engine[3].u_engine.g_entry[3].u_entry.list[26]$_DFF_P_/SE``
+setup slack, clock gates          +5.194 ns          +6.143 ns          ``u_write_former.u_issue_gate.u_icg/SE``
+hold slack, scan flops            +276.8 ps          +142.0 ps          ``g_engine[1].u_engine.stage1_context[1]$_DFF_P_/SE``
+hold slack, clock gates           +395.4 ps          +207.0 ps          ``g_engine[1].u_engine.g_entry[3].u_entry.u_fields_gate.u_icg/SE``
+worst transition in the tree      66.1 ps            38.4 ps            ``g_engine[3].u_engine.g_entry[3].u_entry.u_static_gate.u_icg/SE`` (SS)
+delay from the port to an SE pin  569.9 to 1,547.9   247.3 to 708.1
                                   ps                 ps
 ================================  =================  =================  ==========================================================================
 
-The tree has 47 levels of nets from the port. The same constraints on release 1.1's layout, checked with
-sign-off's slack, electrical, sdc, constrained and exceptions checks and the same session, gave hold of +1.3 ps at
-SS aged and +7.3 ps at FF at the scan flops' SE pins, because release 1.1's flow did not repair that hold.
+The enable pins sit 8 to 29 levels of nets from the port: the transition repair of the later stages put
+repeaters on the tree's upper levels, whose nets span up to 200 um, and leaves hang at several depths below them.
+The hold slack at the enable pins, over 140 ps at FF, shows that the three delay cells at the root are more than
+the tree needs. The same constraints on release 1.1's layout, checked with sign-off's slack, electrical, sdc,
+constrained and exceptions checks and the same session, gave hold of +1.3 ps at SS aged and +7.3 ps at FF at the
+scan flops' SE pins, because release 1.1's flow did not repair that hold.
 
 Estimates and what was not run
 ------------------------------

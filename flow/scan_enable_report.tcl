@@ -113,7 +113,7 @@ while {[llength $frontier] > 0} {
         set worst_slew_pin [get_full_name $pin]
       }
       set master [[$inst getMaster] getName]
-      if {[string match {[BI][UN][FV]*} $master]} {
+      if {[regexp {^(BUF|INV|HB)} $master]} {
         lappend next [[$inst findITerm Y] getNet]
       } else {
         incr enables
