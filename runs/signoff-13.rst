@@ -36,12 +36,14 @@ static IR drop, worst rail          2.19%                 1.369%                
 power / clock power                 73.17 / 13.91 mW      73.92 / 14.55 mW      72.28 / 15.53 mW
 cell area                           19,992 um2            20,086 um2            19,041 um2
 placed cells                        129,128               130,510               126,126
-cells added after synthesis         not run               57,457, 5,150 um2,    53,079, 4,161 um2,
-                                                          22.67 mW              21.02 mW
+cells added after synthesis         56,050, 4,968 um2,    57,457, 5,150 um2,    53,079, 4,161 um2,
+                                    21.66 mW              22.67 mW              21.02 mW
 ECO rounds                          6                     3                     3
 ==================================  ====================  ====================  ====================
 
-The recovery report has not been run on release 1.1's layout, whose build is not on this machine. The layout is
+Release 1.1's recovery figures come from its layout rebuilt from a clean worktree of commit 8f67423 at 8 threads
+(129,128 cells, 19,992.2 um2, power 73.165 mW by ``signoff run --only power``, as its runs recorded), with this
+commit's recovery scripts. The layout is
 the placement of closure-10x exactly (its ``3_place.def`` is byte for byte the same); from the tree stage on it
 differs, because the narrower synchroniser bounds change what hold repair sees.
 
@@ -148,4 +150,4 @@ passed there (+9.9 ps at FF over the whole design). Every other item passed, the
 
 ``make handoff`` built and read back every view of this layout (GDS, LEF pins, Liberty at SS aged, TT and FF,
 netlist and SPEF, SDC of each mode). ``.ci/run`` passed on a clean clone of commit ad600b7 with an empty HOME in
-1,102 s, beside this run's sign-off. The layout picture in the README was drawn from this build.
+1,102 s, beside this run's sign-off, and on a clean clone of commit ea1d24a in 800 s. The layout picture in the README was drawn from this build.
