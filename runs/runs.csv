@@ -71,3 +71,7 @@ closure-10v,uncommitted,sign-off (power ir slack electrical),17.7,0,8.8,,,129179
 closure-10w,uncommitted,final,15.2,0,9.0,,,129473,19298,development build: closure-10v with sizes stepped down in the route stage; trunk pin 54.1 ps over the limit; dropped
 closure-10x,uncommitted,sign-off (power ir slack electrical),20.3,0,7.0,,,126118,19046,development build: closure-10t with sizes stepped down in the route stage; power 72.33 mW; clock power 15.54 mW; own clock pin 47.5 ps; spread 72.5 ps; shift hold into a synchroniser 7.0 ps; kept
 signoff-13,48840d8,sign-off,17.8,0,9.9,,0,126126,19041,whole run from a clean clone of 48840d8 with --record: SIGNOFF OPEN on the one pending release 1.2 goal (clock power 15.53 mW); power 72.28 mW; cell area 19041 um2; clock skew 66.5 ps; IR 1.299%; ECO 3 rounds; own clock tree check misses the macro lead (+24.2 ps at 2 of 30 pins; bar 25); other own checks pass; make handoff passes; recovery report 53079 added cells 4161 um2 21.02 mW
+closure-11a,uncommitted,clock tree,,,,,,,,development build: macro taps up to 70 um where the near ones miss the 40 ps lead by over 6 ps; leads 24.2-54.9 ps at the tree stage; stopped after the tree stage
+closure-11b,uncommitted,clock tree,,,,,,,,development build at 4 threads: 11a with a 90 um reach; leads 29.2-51.8 ps at the tree stage; stopped after the tree stage
+closure-11c,a4c4e65,final,10.0,0,11.3,,,127439,,development build: 90 um reach and each pin back to its best tap over the rounds; own macro lead +36.1 ps; clock pin 49.1 ps (3 over 45); spread 84.6 ps; dropped
+closure-11d,uncommitted,final,18.8,0,9.1,,,127860,,development build: only pins under 22 ps at the tree stage take a farther tap (2 pins); own macro lead +25.6 ps; spread 70.2 ps; clock pin 47.0 ps (6 over 45); ECO 4 rounds; dropped
