@@ -73,11 +73,11 @@ handoff: views | $(RRE_CHECKS)
 	  | tee $(RRE_CHECKS)/views_sdc.rpt
 
 # The whole sign-off from a clean checkout, then the project's own checks and the recovery report
-# SIGNOFF_ARGS passes options such as --record to the sign-off command.
+# SIGNOFF_ARGS passes options such as --record to the sign-off command. Every own check runs and the recovery
+# report is written even where a check fails (make -k); the target still fails if any of them failed.
 signoff: gds longlife macro_power
 	signoff run signoff/rre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) checks
-	$(MAKE) recovery_report
+	$(MAKE) -k checks recovery_report
 
 # The release bars on the layout that make signoff has built; no item may be open
 release: gds longlife macro_power
