@@ -122,7 +122,7 @@ $(RRE_BUILD)/6_eco.odb: $(RRE_STAMPS)/eco.sha256
 
 # Final database: fillers, checks, final.def before extraction, parasitics per corner
 final: $(RRE_BUILD)/final.odb
-$(RRE_STAMPS)/final.sha256: $(RRE_BUILD)/6_eco.odb $(RRE_SDC_INPUTS) $(RRE_LATE_SCRIPTS) flow/finish.tcl
+$(RRE_STAMPS)/final.sha256: $(RRE_BUILD)/6_eco.odb $(RRE_BUILD)/6_eco.spef $(RRE_SDC_INPUTS) $(RRE_LATE_SCRIPTS) flow/finish.tcl
 $(RRE_BUILD)/final.odb: $(RRE_STAMPS)/final.sha256
 	$(RRE_ENV) laypnr -exit flow/finish.tcl > $(RRE_LOGS)/7_final.log 2>&1 \
 	  || (tail -20 $(RRE_LOGS)/7_final.log; exit 1)
