@@ -254,8 +254,9 @@ through an ``rre_clock_gate`` (ICGx2), with ``scan_en`` as the test enable.
 **Clock trunk.** The ``core_clk`` root buffer (BUFx24) stands beside the ``clk`` pin at the north centre. The
 farthest registers lie in the south corners, about 125 um across and 205 um down from it, so 330 um of wire. The
 tree builder keeps every wire of the tree under 75 um from a cell to each of its loads, which puts at least five
-trunk levels on that path, and the fan-out of two to four over 24,845 sinks adds levels near the leaves. The trunk
-comes out 12 buffer levels deep from the pin to the last net that feeds only buffers. A leaf buffer follows, and
+trunk levels on that path, and the fan-out of two to four over 24,845 sinks adds levels near the leaves. On the
+layout of run signoff-15 the trunk comes out 11 buffer levels deep from the pin to the last net that feeds only
+buffers (12 on that of run signoff-12). A leaf buffer follows, and
 for gated registers the clock gate and its own subtree, which the builder balances to the same arrival.
 
 A level is a BUFx12f or BUFx16f (LVT) that drives up to 75 um of M6 or M7 and two to four buffer inputs of
@@ -265,36 +266,52 @@ gives a 30 ps edge and 34 ps of delay at SS, 38 ps with the late derate of 1.123
 sqrt(30² + (2.2 x 11.5)²) = 39 ps. Routed trunk nets detour on M6 and M7 and came out up to
 12 ps slower than this estimate (run record closure-8), so the tree stage holds every clock net to 37 ps in its
 estimate, 8 ps under the 45 ps that the clock pins are held to. Most trunk nets are shorter than 75 um, and a
-level adds 27 to 41 ps. Twelve levels at about 31 ps give 370 ps to the last trunk net, and the leaf buffer and
-wire bring the registers to about 400 ps at SS aged, with a spread that the release holds under 78 ps.
+level adds 21 to 44 ps. On the layout of run signoff-15, eleven levels give 374 ps to the last trunk net, and the
+leaf buffer and wire bring the registers to about 400 ps at SS aged, with a spread that the release holds under
+78 ps.
 
-The table gives the trunk of run signoff-12 by level: the tree stage's estimate against the routed layout, at SS
-aged (``cts_trunk_levels.rpt`` and ``final_trunk_levels.rpt`` in the build's reports). The tree stage's trunk is
-the same as that of run signoff-11; the routed figures differ by the wider VSS straps on M8, which load the M7
-wires beneath them.
+The table gives the trunk of run signoff-15 (the tree of run signoff-13, which the release 1.2 flow builds) by
+level: the tree stage's estimate against the routed layout, at SS aged (``cts_trunk_levels.rpt`` and
+``final_trunk_levels.rpt`` in the build's reports).
 
-=====  ====  ==========================================  ================  ==============  ===========
-Level  Nets  Drivers                                     Longest net, um   Worst slew, ps  Arrival, ps
-=====  ====  ==========================================  ================  ==============  ===========
-0      1     port                                        3 / 4             17.0 / 17.0     5 / 5
-1      1     BUFx24                                      72 / 72           25.6 / 24.5     43 / 42
-2      1     BUFx12f                                     76 / 79           33.9 / 34.4     78 / 77
-3      2     BUFx12f BUFx16f                             81 / 93           34.6 / 42.1     116 / 116
-4      4     BUFx12f                                     78 / 83           36.4 / 42.2     148 / 150
-5      8     BUFx12f BUFx16f BUFx6f BUFx8                76 / 77           34.2 / 33.3     178 / 180
-6      15    BUFx12f BUFx16f                             72 / 73           37.1 / 36.4     208 / 209
-7      27    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         102 / 102         35.9 / 35.7     234 / 235
-8      31    BUFx12f BUFx16f BUFx24 BUFx4f BUFx6f BUFx8  79 / 99           35.6 / 36.9     267 / 268
-9      23    BUFx12f BUFx16f BUFx6f                      54 / 64           28.3 / 28.2     308 / 310
-10     42    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         59 / 66           23.6 / 23.3     326 / 328
-11     29    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8         58 / 67           31.9 / 37.7     364 / 367
-12     11    BUFx12f BUFx4f BUFx6f BUFx8                 31 / 34           27.6 / 28.5     365 / 369
-=====  ====  ==========================================  ================  ==============  ===========
+=====  ====  =====================================  ==========  ===========  ===========  ===========
+Level  Nets  Drivers                                Mean net,   Longest      Worst        Arrival,
+                                                    um          net, um      slew, ps     ps
+=====  ====  =====================================  ==========  ===========  ===========  ===========
+0      1     port                                   39 / 40     39 / 40      32.5 / 31.8  14 / 14
+1      1     BUFx24                                 56 / 56     56 / 56      21.3 / 21.3  55 / 54
+2      1     BUFx24                                 120 / 155   120 / 155    36.4 / 40.6  98 / 98
+3      4     BUFx12f BUFx4f BUFx6f BUFx8            51 / 52     65 / 65      27.3 / 25.8  135 / 135
+4      5     BUFx12f BUFx6f BUFx8                   64 / 66     137 / 144    36.1 / 35.0  173 / 173
+5      10    BUFx12f BUFx16f BUFx24 BUFx4f BUFx6f   56 / 58     94 / 99      36.1 / 35.9  210 / 209
+             BUFx8
+6      18    BUFx12f BUFx16f BUFx24 BUFx6f BUFx8    53 / 58     99 / 104     36.6 / 39.4  246 / 246
+7      36    BUFx12f BUFx16f BUFx6f BUFx8           27 / 30     65 / 72      36.9 / 37.3  279 / 279
+8      73    BUFx12f BUFx16f BUFx4f BUFx6f BUFx8    10 / 11     37 / 37      22.5 / 24.6  306 / 306
+9      82    BUFx12f BUFx4f BUFx6f BUFx8            7 / 8       33 / 40      28.3 / 29.4  330 / 330
+10     142   BUFx4f BUFx6f BUFx8                    2 / 2       19 / 19      19.9 / 19.7  351 / 351
+11     158   BUFx4f BUFx6f BUFx8                    2 / 2       18 / 19      19.6 / 20.8  373 / 374
+=====  ====  =====================================  ==========  ===========  ===========  ===========
 
 Each pair is the tree stage's estimate and the routed layout. A net's length is its routed wire, or in the tree
 stage the half perimeter of its pins, over all its loads, and the arrival is the mean at the level's loads.
-Level 0 is the wire from the pin to the root buffer. The routed wires are up to 25% longer than the estimate,
-where the router detours on M6 and M7, and the worst routed slew of the main trunk is 42.2 ps, at level 4.
+Level 0 is the wire from the pin to the root buffer. The worst routed slew of the main trunk is 40.6 ps, at
+level 2, whose 155 um of routed wire is 29% over the estimate.
+
+**Trunk depth.** Two needs set the depth. The floorplan's, 330 um from the root to the farthest registers at
+75 um a level, is five levels. The leaf clusters' depends on the fan-out of a level: 2,615 leaf buffers (run
+signoff-13's recovery report) take log4(2,615) = 5.7 levels at a fan-out of four and log2(2,615) = 11.4 at two.
+The levels that carry distance can fan out as they go, so a tree that branches by four needs about six levels
+below the root buffer, seven with it. The routed trunk has 11 buffer levels. Its nets per level double from
+level 4 to level 8 (5, 10, 18, 36, 73): the builder branches by two. Levels 1 to 7 carry the distance, on nets
+of 27 to 155 um on average; levels 8 to 11, 455 of the main trunk's 530 nets, carry branching alone, on nets of
+2 to 11 um, at 22 to 27 ps a level. Those four levels are the difference between the depth that the floorplan
+and the clusters need and the routed depth. They hold most of the trunk's 851 buffers (4.50 mW at the workload
+in run signoff-13) and about 95 ps of the registers' insertion delay, on which the late and early derates cost
+skew and hold buffers. Leaves of 24 registers, about 1,040 clusters, would take 10 levels of two-way branching
+(run record closure-10); a builder that branched by four near the leaves would take seven. Neither is built:
+the trees of closure-10 that changed the leaves lost the insertion spread and the port register window once
+routed, so the depth stays open in release 1.2 with clock power.
 
 Every change to the trunk happens in the tree stage, before the macro clocks are tapped: drivers are sized to the
 37 ps aim, a net that the largest buffer cannot hold is split by a copy of its driver, so that every load keeps its
@@ -312,7 +329,11 @@ Each macro clock pin has a BUFx16f of its own, on a tap net that brings it about
 arrival at FF. A pin with no tap within 40 um that gives that lead to 6 ps, such as those of engine 1's banks in
 the north-east corner, gets a BUFx12f feed halfway to an earlier trunk tap up to 90 um away. A tap net takes at
 most two macro buffers. BUFx16f and BUFx24 clock buffers are kept 6 um in from every row end, where the rails
-have not yet reached a strap of each net.
+have not yet reached a strap of each net. The project's clock tree check holds every macro clock pin 25 ps ahead
+once routed. On the ECO stage's last extracted wires, the final stage gives every macro clock buffer whose pin
+leads by less than 30 ps the SLVT cell of its size, which has the same footprint and pins, so no wire moves; on
+the layout of run signoff-13 that swapped seven buffers and brought delay-line bank 1's pins from +24.2 ps to
++25.5 ps (run record closure-12).
 
 Every crossing between the two domains is a two-flop synchronizer (``rre_sync``), data held stable under a
 synchronized request or toggle, or the Gray-pointer open FIFO. Each crossing is bounded by one core period with

@@ -75,3 +75,6 @@ closure-11a,uncommitted,clock tree,,,,,,,,development build: macro taps up to 70
 closure-11b,uncommitted,clock tree,,,,,,,,development build at 4 threads: 11a with a 90 um reach; leads 29.2-51.8 ps at the tree stage; stopped after the tree stage
 closure-11c,a4c4e65,final,10.0,0,11.3,,,127439,,development build: 90 um reach and each pin back to its best tap over the rounds; own macro lead +36.1 ps; clock pin 49.1 ps (3 over 45); spread 84.6 ps; dropped
 closure-11d,uncommitted,final,18.8,0,9.1,,,127860,,development build: only pins under 22 ps at the tree stage take a farther tap (2 pins); own macro lead +25.6 ps; spread 70.2 ps; clock pin 47.0 ps (6 over 45); ECO 4 rounds; dropped
+closure-12a,uncommitted,final,10.7,0,10.2,,,126289,,development build: macro clock buffers under 30 ps of lead at FF made SLVT in the ECO stage before its repairs (7 cells); own macro lead +25.6 ps; clock pin 44.0 ps; spread 73.6 ps; ECO 4 rounds; 6 data pins over the 80 ps transition limit after the last round; dropped
+closure-12b,48a6711,final,11.7,0,10.2,,,126126,,development build: the same swap in the final stage on the ECO stage's last wires (7 cells); ECO stage unchanged; own clock tree check passes with macro lead +25.5 ps; clock pin 44.0 ps; spread 74.6 ps; kept
+signoff-14,22f8126,sign-off,,,,,,,,whole run from a clean clone of 22f8126 with --record (signoff-13's layout): stopped in its clocks check once closure-12b passed; every finished group passed; no verdict
