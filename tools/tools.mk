@@ -119,6 +119,8 @@ $(RRE_BUILD)/6_eco.odb: $(RRE_STAMPS)/eco.sha256
 	  || (tail -20 $(RRE_LOGS)/6_eco.log; exit 1)
 	grep -E "^Eco:" $(RRE_LOGS)/6_eco.log
 	cat $(RRE_REPORTS)/eco_figures.rpt
+# The ECO stage writes its parasitics beside its database, and the final stage reads both
+$(RRE_BUILD)/6_eco.spef: $(RRE_BUILD)/6_eco.odb ;
 
 # Final database: fillers, checks, final.def before extraction, parasitics per corner
 final: $(RRE_BUILD)/final.odb
