@@ -31,9 +31,10 @@ it under the release bars; its record check found the 21 recorded figures equal:
 The views that go with this note were built by ``make handoff`` on the same build, and every read-back check
 passed.
 
-The layout that the flow builds at HEAD (commit 48840d8, run signoff-13) is not a release: its whole run met every
+The layout that the flow builds at HEAD (commit a43c4c3, run signoff-15) is not a release: its whole run met every
 limit of the specification and every release 1.2 goal but clock power, and ended in SIGNOFF OPEN on that one
-(README, section Layout at HEAD). Only its scan enable figures are given here. Hand the top release 1.1's views.
+(README, section Layout at HEAD). It is the layout of run signoff-13 (commit 48840d8) with seven macro clock
+buffers on SLVT cells of the same footprint. Only its scan enable figures are given here. Hand the top release 1.1's views.
 
 Aged slack
 ----------
@@ -256,7 +257,8 @@ so that the flow repairs it, and drop its setup there.
 
 Release 1.1's constraints held ``scan_en`` at 1 in shift, so its release runs timed no path from it. At HEAD the
 placement's buffers on ``scan_en`` are replaced by a tree built by location, behind three delay cells
-(specification, section Clocks, resets and test). On the layout at HEAD (run signoff-13, commit 48840d8),
+(specification, section Clocks, resets and test). On the layout of run signoff-13 (commit 48840d8), which
+differs from HEAD's only in seven macro clock buffers' threshold and gave the same shift slack in run signoff-15,
 sign-off's slack check passed in shift at every corner (setup +131.9 ps and hold +20.6 ps at SS aged, the worst
 of all shift paths), and ``flow/scan_enable_report.tcl``, an OpenSTA session in OpenROAD on that run's parasitics
 with the same libraries, derates and SDC, gives the scan enable's own figures:

@@ -11,9 +11,9 @@ gives what the top owner needs to place, connect, time and power the block.
 The figures below come from the release run signoff-10 (release 1.1), on the layout of commit 775be3d that ``make
 release`` built from a clean checkout (the whole run signoff-9 had built and passed the same layout), and from the
 project's own checks on that build. The hand-off note gives them in full, with the report lines behind them.
-Release 1.2 is not cut: the layout at HEAD (commit 48840d8, run signoff-13) meets every limit of the
-specification and every release 1.2 goal but clock power, and misses the own clock tree check's macro clock lead by
-0.8 ps (README, section Layout at HEAD). Integrate release 1.1.
+Release 1.2 is not cut: the layout at HEAD (commit a43c4c3, run signoff-15) meets every limit of the
+specification, every release 1.2 goal but clock power and every target of the project's own checks (README,
+section Layout at HEAD). Integrate release 1.1.
 
 Views
 -----
@@ -104,8 +104,8 @@ at 73.17 mW of power in the workload (func mode, TT), against the specification'
 figure comes from one spot, the end of a row segment beside delay-line macro 1 where two large clock buffers
 stand (hand-off note, section IR drop and power). A top with a grid of its own must leave the block at least these
 drops, so its own grid may drop at most 1.1659% on VDD and 0.3134% on VSS up to the block's straps. On the layout
-at HEAD, which is not a release, run signoff-13 measured 1.299% (9.09 mV) on VDD and 1.211% (8.48 mV) on VSS,
-at 72.28 mW. The figures are estimates, because the macros count with the specification's fixed power.
+at HEAD, which is not a release, run signoff-15 measured 1.299% (9.09 mV) on VDD and 1.212% (8.48 mV) on VSS,
+at 72.30 mW. The figures are estimates, because the macros count with the specification's fixed power.
 
 Clocks
 ------

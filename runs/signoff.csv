@@ -13,7 +13,7 @@ rre,exceptions,17
 rre,hold_slack_ns,0.009873
 rre,max_delays_ns,0.714
 rre,period_ns,0.714
-rre,power_mw,72.2822
+rre,power_mw,72.301
 rre,setup_slack_ns,0.017768
 rre,synth_cells,78243
 rre,timed_endpoints,189114
