@@ -83,13 +83,14 @@ proc clock_nets_to_size {block limit} {
 # over 49 ps whose driver is already the largest would get a repeater, and then on a leaf net alone.
 # Trunk nets get no repeaters here: the tree stage builds the trunk, and a repeater added after it is balanced
 # delays every register below it (run records signoff-9 and closure-6). The design is extracted again after
-# each round and repaired again while anything fails, up to four rounds.
+# each round and repaired again while anything fails, up to four rounds of repair; the result of the fourth is
+# timed again, and the stage stops with an error if it still fails.
 # In the first round, before the repair, scan flops that setup repair made larger go back to a smaller size
 # where the routed wires leave them 25 ps of setup slack and their output nets stay under 60 ps of slew
 # (flow/register_sizes.tcl); that saved 0.24 mW at the workload (run record closure-9). The buffers and
 # inverters are stepped down in the route stage, before detailed routing.
 source $flow_dir/register_sizes.tcl
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
   use_derates fast
   set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
@@ -100,6 +101,12 @@ for {set round 1} {$round <= 4} {incr round} {
           $round $setup_slack $hold_slack $limits $clock_over]
   if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $limits == 0 && $clock_over == 0} {
     break
+  }
+  # The fifth reading times the fourth round's repairs and reroutes. Without it, a variant of run record
+  # closure-12 carried six data pins over the transition limit from that round into the final database.
+  if {$round == 5} {
+    puts "Eco: still failing after four rounds of repair"
+    exit 1
   }
 
   set before [net_pins $block]
