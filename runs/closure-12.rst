@@ -82,9 +82,15 @@ margin is small: 0.5 ps at bank 1's read clock. The cause stays as closure-11 fo
 net within reach arrives early enough, and a lasting fix needs a tree whose taps the macros can choose without
 moving it.
 
-12a also showed a weakness of the ECO stage: when it uses its fourth and last round, the result of that round's
-repairs and reroutes is not timed again in the stage, so a transition miss can reach the final database, where
-only the own clock tree check and sign-off find it.
+12a also showed a weakness of the ECO stage: when it used its fourth and last round, the result of that round's
+repairs and reroutes was not timed again in the stage, so a transition miss could reach the final database, where
+only the own clock tree check and sign-off find it. From commit 3475d6b the stage reads the design a fifth time
+after a fourth round of repair and stops with an error if anything still fails; the ECO rounds stay fewer than
+six. Seen on a bad input: 12a's ECO stage, run again with that reading (at 8 threads on the base build), printed
+``Eco: round 5, setup 10.7 ps, hold 10.2 ps, 6 slew violations`` and ``Eco: still failing after four rounds of
+repair``, and make stopped at the stage. On the layout at HEAD the loop ends at its third reading as before: the
+ECO stage rebuilt on the build of the base, with that change and 12b's, gave an ECO DEF and a final DEF equal byte
+for byte to those of run signoff-15, and a GDS that differs only in its time stamps.
 
 A whole run of the signoff-13 layout with the changed ``make signoff`` (commit 22f8126, run signoff-14) was
 stopped at 18:35 UTC, in its clocks check, once 12b had passed: every group that had finished passed (slack,
