@@ -521,6 +521,17 @@ proc split_trunk_nets {block limit} {
         set gated 1
       }
     }
+    # The root buffer stays beside the clock port, and its copy stands beside it: moved to the middles of their
+    # halves, they left the port to drive 200 um or more of wire on the trees of run records closure-9 and
+    # closure-10, which only the clock tree check found.
+    if {[llength [$input_net getBTerms]] > 0} {
+      lassign [$inst getLocation] root_x root_y
+      $copy setLocation $root_x $root_y
+      $copy setPlacementStatus PLACED
+      puts "Clock: root net [$net getName] split, the root buffer and its copy kept beside the clock port"
+      incr split
+      continue
+    }
     set middles [list]
     foreach group [list $low $high] {
       lappend middles [list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}] \
