@@ -315,7 +315,7 @@ routed, so the depth stays open in release 1.2 with clock power.
 
 Every change to the trunk happens in the tree stage, before the macro clocks are tapped: drivers are sized to the
 37 ps aim, a net that the largest buffer cannot hold is split by a copy of its driver, so that every load keeps its
-depth, and the first net behind a clock gate at its largest size gets a BUFx24 beside the gate. A leaf net runs
+depth (a root net's split keeps the root buffer and its copy beside the clock port), and the first net behind a clock gate at its largest size gets a BUFx24 beside the gate. A leaf net runs
 on M4 and M5 and cannot cross a macro, so registers, gates and buffers cut off from their leaf driver by a macro
 move to a near leaf of the same clock source, or get a copy of their driver, whose input net is a trunk net and
 crosses on M6 and M7. After the tree stage no cell is added to, moved on or removed from a trunk net: the route

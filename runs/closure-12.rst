@@ -92,6 +92,23 @@ repair``, and make stopped at the stage. On the layout at HEAD the loop ends at 
 ECO stage rebuilt on the build of the base, with that change and 12b's, gave an ECO DEF and a final DEF equal byte
 for byte to those of run signoff-15, and a GDS that differs only in its time stamps.
 
+The root net in the trunk pass
+----------------------------
+
+The tree stage's trunk pass splits a trunk net that its BUFx24 cannot hold by a copy of the driver and set both
+at the middles of their halves, which on the trees of closure-9c, 9f, 9o and 10k moved the root buffer away and
+left the clock port driving a long wire. From commit 76fe1bb a split of a net whose driver's input is the port
+net keeps the root buffer where it stands and sets the copy beside it. On HEAD's tree the pass splits no root
+net: the tree stage rebuilt with the rule gave a ``4_cts.def`` and a final DEF equal byte for byte to those of
+run signoff-15. To see it act, a scratch session of the layout tool read signoff-15's ``4_cts.odb`` and ran the
+pass with a 0 ps aim, which splits every trunk net driven by a BUFx24: with the earlier pass the ``reg_clk``
+root buffer moved from 38.6 um to 47.7 um from its port; with the rule it stayed at 38.6 um, and its copy beside
+it. The ``core_clk`` root net has a single load, which the pass repeats rather than splits, so its root stayed
+in place either way. No whole tree with a split root has been built with the rule.
+
+Run signoff-14
+--------------
+
 A whole run of the signoff-13 layout with the changed ``make signoff`` (commit 22f8126, run signoff-14) was
 stopped at 18:35 UTC, in its clocks check, once 12b had passed: every group that had finished passed (slack,
 power, IR, electrical, DRC, LVS, equivalence and the others), and it left no verdict. Run signoff-15 replaced it.

@@ -80,3 +80,4 @@ closure-12b,48a6711,final,11.7,0,10.2,,,126126,,development build: the same swap
 signoff-14,22f8126,sign-off,,,,,,,,whole run from a clean clone of 22f8126 with --record (signoff-13's layout): stopped in its clocks check once closure-12b passed; every finished group passed; no verdict
 signoff-15,a43c4c3,sign-off,17.8,0,9.9,,0,126126,19041,whole run from a clean clone of a43c4c3 with --record: SIGNOFF OPEN on the one pending release 1.2 goal (clock power 15.55 mW); power 72.30 mW; cell area 19041 um2; clock skew 66.5 ps; IR 1.299%; ECO 3 rounds; every own check passes (macro lead +25.5 ps); recovery report 53079 added cells 4161 um2 21.04 mW; make release on the same build SIGNOFF FAIL on clock power alone (27 passed; record equal); make handoff passes
 closure-12c,3475d6b,final,11.7,0,10.2,,,126126,,development build: the ECO stage times a fourth round's result and stops on a miss; HEAD's ECO and final DEF equal signoff-15's; closure-12a's variant stops at its fifth reading with 6 slew violations (seen to fail)
+closure-12d,76fe1bb,final,11.7,0,10.2,,,126126,,development build: a root net's split keeps the root buffer and its copy beside the clock port; HEAD's tree and final DEF equal signoff-15's; forced split at a 0 ps aim on signoff-15's tree database keeps the reg_clk root at 38.6 um where the old pass moved it to 47.7 um
