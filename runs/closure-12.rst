@@ -93,7 +93,7 @@ ECO stage rebuilt on the build of the base, with that change and 12b's, gave an 
 for byte to those of run signoff-15, and a GDS that differs only in its time stamps.
 
 The root net in the trunk pass
-----------------------------
+------------------------------
 
 The tree stage's trunk pass splits a trunk net that its BUFx24 cannot hold by a copy of the driver and set both
 at the middles of their halves, which on the trees of closure-9c, 9f, 9o and 10k moved the root buffer away and
