@@ -112,3 +112,7 @@ Run signoff-14
 A whole run of the signoff-13 layout with the changed ``make signoff`` (commit 22f8126, run signoff-14) was
 stopped at 18:35 UTC, in its clocks check, once 12b had passed: every group that had finished passed (slack,
 power, IR, electrical, DRC, LVS, equivalence and the others), and it left no verdict. Run signoff-15 replaced it.
+
+``.ci/run`` passed on a clean clone of commit 5a53525 (with the ECO stage's fifth reading) in 793 s and on a clean
+clone of commit c570b98 (with the root rule as well) in 761 s, each under ``env -i`` with an empty ``HOME`` and
+only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set.
