@@ -275,18 +275,37 @@ module rre_engine #(
     .read_data  (meta_read)
   );
 
-  // Open buffer
-  logic        open_held;
-  logic [7:0]  open_held_context;
-  logic [57:0] open_held_base;
-  logic [5:0]  open_held_generation;
-  logic [15:0] open_held_length;
-  logic [15:0] open_held_descriptor;
-  logic        open_accept;
-  logic        open_blocked;
-  logic        open_next;
-  logic        open_go;
-  logic        open_clk;
+  // Open slots
+  // An open waits in its slot while a write-back entry of its context still
+  // has a partial to fold. Other contexts' opens take other slots and go
+  // ahead, so the register crossing never waits behind a held open. There is
+  // one slot per entry and one more, and a later open of a context that
+  // already holds a slot replaces that slot's open, so a free slot always
+  // comes within a slot pair.
+  localparam int SLOTS = ENTRIES + 1;
+
+  logic [SLOTS-1:0] slot_valid;
+  logic [7:0]       slot_context [SLOTS];
+  logic [57:0]      slot_base [SLOTS];
+  logic [5:0]       slot_generation [SLOTS];
+  logic [15:0]      slot_length [SLOTS];
+  logic [15:0]      slot_descriptor [SLOTS];
+  logic [SLOTS-1:0] slot_match;
+  logic [SLOTS-1:0] slot_first_free;
+  logic [SLOTS-1:0] slot_load;
+  logic [SLOTS-1:0] slot_blocked;
+  logic [SLOTS-1:0] slot_waiting;
+  logic [SLOTS-1:0] slot_pick;
+  logic [SLOTS-1:0] slot_go;
+  logic [SLOTS-1:0] slot_head;
+  logic             open_accept;
+  logic             open_next;
+  logic             open_go;
+  logic [7:0]       open_go_context;
+  logic [57:0]      open_go_base;
+  logic [5:0]       open_go_generation;
+  logic [15:0]      open_go_length;
+  logic [15:0]      open_go_descriptor;
 
   logic               stage1_valid;
   logic [7:0]         stage1_context;
@@ -295,54 +314,104 @@ module rre_engine #(
   logic [ENTRIES-1:0] stage2_target;
   logic [ENTRIES-1:0] stage2_allocating;
 
-  assign open_ready = !open_held && !sweeping;
+  assign open_ready = !sweeping && !(&slot_valid);
   assign open_accept = open_valid && open_ready;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      open_held <= 1'b0;
-    end else if (open_accept) begin
-      open_held <= 1'b1;
-    end else if (open_go) begin
-      open_held <= 1'b0;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_match
+    assign slot_match[slot] = slot_valid[slot] && (slot_context[slot] == open_context);
+  end
+
+  always_comb begin
+    slot_first_free = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_valid[slot]) begin
+        slot_first_free = '0;
+        slot_first_free[slot] = 1'b1;
+      end
     end
   end
 
-  rre_clock_gate u_open_gate (
-    .clk         (clk),
-    .enable      (open_accept),
-    .test_enable (scan_en),
-    .gated_clk   (open_clk)
-  );
+  assign slot_load = {SLOTS{open_accept}} & ((|slot_match) ? slot_match : slot_first_free);
 
-  always_ff @(posedge open_clk) begin
-    open_held_context <= open_context;
-    open_held_base <= open_base;
-    open_held_generation <= open_generation;
-    open_held_length <= open_length;
-    open_held_descriptor <= open_descriptor;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= slot_load | (slot_valid & ~({SLOTS{open_go}} & slot_go));
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clk;
+
+    rre_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_context[slot] <= open_context;
+      slot_base[slot] <= open_base;
+      slot_generation[slot] <= open_generation;
+      slot_length[slot] <= open_length;
+      slot_descriptor[slot] <= open_descriptor;
+    end
   end
 
   assign stage2_allocating = {ENTRIES{stage2_valid && !stage2_refused}} & stage2_target;
 
   always_comb begin
-    open_blocked = 1'b0;
-    for (int index = 0; index < ENTRIES; index++) begin
-      open_blocked |= (entry_valid[index] || stage2_allocating[index]) && (entry_context[index] == open_held_context);
+    slot_blocked = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        slot_blocked[slot] |= (entry_valid[index] || stage2_allocating[index])
+                           && (entry_context[index] == slot_context[slot]);
+      end
     end
   end
 
-  // The open is decided in the read slot before its write slot, so that the
+  assign slot_waiting = slot_valid & ~slot_blocked;
+
+  always_comb begin
+    slot_pick = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_waiting[slot]) begin
+        slot_pick = '0;
+        slot_pick[slot] = 1'b1;
+      end
+    end
+  end
+
+  // An open is decided in the read slot before its write slot, so that the
   // macro address does not wait for the entry compare. No header issues in
   // that read slot and no entry is made in a write slot, so no fragment of its
   // context can be in flight when it writes.
-  assign open_next = !write_slot && !sweeping && open_held && !open_blocked;
+  assign open_next = !write_slot && !sweeping && (|slot_waiting);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       open_go <= 1'b0;
+      slot_go <= '0;
     end else begin
       open_go <= open_next;
+      slot_go <= open_next ? slot_pick : '0;
+    end
+  end
+
+  always_comb begin
+    open_go_context = '0;
+    open_go_base = '0;
+    open_go_generation = '0;
+    open_go_length = '0;
+    open_go_descriptor = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      open_go_context |= {8{slot_go[slot]}} & slot_context[slot];
+      open_go_base |= {58{slot_go[slot]}} & slot_base[slot];
+      open_go_generation |= {6{slot_go[slot]}} & slot_generation[slot];
+      open_go_length |= {16{slot_go[slot]}} & slot_length[slot];
+      open_go_descriptor |= {16{slot_go[slot]}} & slot_descriptor[slot];
     end
   end
 
@@ -377,10 +446,14 @@ module rre_engine #(
   // Room for a completion from the stage 2 update now and from this header
   assign completion_room = ({1'b0, completion_count} + {3'd0, completion_staged}) <= 4'd2;
 
-  // Give the read slot up to a waiting open whose context has no entry.
-  // Headers of the open's own context also wait, or a stream of them could
+  // Give the read slot up to an open whose context has no entry. Headers of
+  // a context with an open in a slot also wait, or a stream of them could
   // keep the entry alive and hold the open back for ever.
-  assign open_stall = open_held && (!open_blocked || (head_context == open_held_context));
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_head
+    assign slot_head[slot] = slot_valid[slot] && (slot_context[slot] == head_context);
+  end
+
+  assign open_stall = (|slot_waiting) || (|slot_head);
 
   assign issue = !sweeping && !write_slot && queue_valid && entry_available && completion_room && !open_stall;
 
@@ -758,7 +831,7 @@ module rre_engine #(
 
   assign macro_address = ({8{sweeping}} & sweep_address)
                        | ({8{read_slot_select}} & head_context)
-                       | ({8{open_select}} & open_held_context)
+                       | ({8{open_select}} & open_go_context)
                        | ({8{writeback_go}} & writeback_context);
 
   assign macro_enable = sweeping || (read_slot_select && issue) || open_select || writeback_go;
@@ -768,8 +841,8 @@ module rre_engine #(
 
   always_comb begin
     if (open_select) begin
-      meta_write = {9'd0, 4'd0, (open_held_length == 16'd0) ? STATE_CLOSED : STATE_OPEN, open_held_generation,
-                    open_held_descriptor, 16'd0, open_held_length, open_held_base};
+      meta_write = {9'd0, 4'd0, (open_go_length == 16'd0) ? STATE_CLOSED : STATE_OPEN, open_go_generation,
+                    open_go_descriptor, 16'd0, open_go_length, open_go_base};
     end else begin
       meta_write = writeback_meta;
     end
