@@ -1,6 +1,6 @@
 // Completion queue: takes completions from the engines and emits them once the host writes ahead
 // of them have left. Each completion is stamped on entry with the number of fragments dispatched so
-// far, and the head leaves only when the former has retired that many. It also offers the credit
+// far, and it may leave once the former has retired that many. It also offers the credit
 // rule its free entries less one reservation for every fragment that could still complete.
 module rre_completion_queue #(
   parameter int NUM_ENGINES = 4,
@@ -147,8 +147,25 @@ module rre_completion_queue #(
   end
 
   // Release when the former has retired every fragment counted in the stamp
-  assign head        = storage[read_pointer[INDEX_WIDTH-1:0]];
-  assign head_released = 8'(retired_fragments - head.stamp) < 8'd128;
+  // The stamp compare reads true only for the next 128 retirements, so every
+  // entry is compared in every cycle and keeps its release in a flag of its own.
+  logic [DEPTH-1:0] released;
+  logic [DEPTH-1:0] stamp_passed;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_release
+    assign stamp_passed[slot] = 8'(retired_fragments - storage[slot].stamp) < 8'd128;
+
+    always_ff @(posedge clk) begin
+      if (reset || (push && write_pointer[INDEX_WIDTH-1:0] == INDEX_WIDTH'(slot))) begin
+        released[slot] <= 1'b0;
+      end else if (stamp_passed[slot]) begin
+        released[slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign head          = storage[read_pointer[INDEX_WIDTH-1:0]];
+  assign head_released = released[read_pointer[INDEX_WIDTH-1:0]] || stamp_passed[read_pointer[INDEX_WIDTH-1:0]];
   assign pop           = !queue_empty && !next_valid && head_released;
 
   always_ff @(posedge clk) begin
