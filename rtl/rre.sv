@@ -225,12 +225,13 @@ module rre #(
   logic [NE-1:0]     result_valid;
   logic [NE-1:0]     result_drop;
   logic [NE*58-1:0]  result_address;
+  logic [NE-1:0]     result_room;
   logic [NE-1:0]     completion_valid;
   logic [NE-1:0]     completion_ready;
   logic [NE*128-1:0] completion_data;
   logic [NE-1:0]     refused_event;
   logic [NE*5-1:0]   header_free;
-  logic [NE*5-1:0]   partial_free;
+  logic [NE*6-1:0]   partial_free;
   logic [NE*7-1:0]   retired_total;
   logic [NE-1:0]     sweep_done;
 
@@ -260,20 +261,21 @@ module rre #(
       .result_valid      (result_valid[e]),
       .result_drop       (result_drop[e]),
       .result_address    (result_address[58*e +: 58]),
+      .result_room       (result_room[e]),
       .completion_valid  (completion_valid[e]),
       .completion_ready  (completion_ready[e]),
       .completion_data   (completion_data[128*e +: 128]),
       .refused_event     (refused_event[e]),
       .exception_event   (),
       .header_free       (header_free[5*e +: 5]),
-      .partial_free      (partial_free[5*e +: 5]),
+      .partial_free      (partial_free[6*e +: 6]),
       .retired_total     (retired_total[7*e +: 7]),
       .sweep_done        (sweep_done[e])
     );
   end
 
   // Host-write former
-  logic [4:0] fragment_free;
+  logic [5:0] fragment_free;
   logic [7:0] retired_fragments;
 
   rre_write_former #(
@@ -302,6 +304,7 @@ module rre #(
     .hw_addr           (hw_addr),
     .hw_byte_en        (hw_byte_en),
     .fragment_free     (fragment_free),
+    .result_room       (result_room),
     .retired_fragments (retired_fragments)
   );
 
@@ -376,22 +379,22 @@ module rre #(
 
   // West credit room. The least free count is taken in two registered steps, first within each
   // engine and then over the block, so credit_room trails the queues by two cycles.
-  logic [4:0] engine_least [NE];
-  logic [4:0] engine_room  [NE];
+  logic [5:0] engine_least [NE];
+  logic [5:0] engine_room  [NE];
   logic [6:0] block_least;
 
   always_comb begin
     for (int e = 0; e < NE; e++) begin
-      engine_least[e] = header_free[5*e +: 5];
-      if (partial_free[5*e +: 5] < engine_least[e]) begin
-        engine_least[e] = partial_free[5*e +: 5];
+      engine_least[e] = 6'(header_free[5*e +: 5]);
+      if (partial_free[6*e +: 6] < engine_least[e]) begin
+        engine_least[e] = partial_free[6*e +: 6];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NE; e++) begin
-      engine_room[e] <= reset ? 5'd0 : engine_least[e];
+      engine_room[e] <= reset ? 6'd0 : engine_least[e];
     end
   end
 

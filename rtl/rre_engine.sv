@@ -34,6 +34,7 @@ module rre_engine #(
   output logic         result_valid,
   output logic         result_drop,
   output logic [57:0]  result_address,
+  input  logic         result_room,
 
   output logic         completion_valid,
   input  logic         completion_ready,
@@ -42,7 +43,7 @@ module rre_engine #(
   output logic         refused_event,
   output logic         exception_event,
   output logic [4:0]   header_free,
-  output logic [4:0]   partial_free,
+  output logic [5:0]   partial_free,
   output logic [6:0]   retired_total,
   output logic         sweep_done
 );
@@ -108,12 +109,12 @@ module rre_engine #(
   // Partial FIFO
   logic        partial_head_valid;
   logic [15:0] partial_head;
-  logic [4:0]  partial_count;
+  logic [5:0]  partial_count;
   logic        consume_partial;
 
   rre_engine_fifo #(
     .WIDTH         (16),
-    .POINTER_WIDTH (4)
+    .POINTER_WIDTH (5)
   ) u_partial_fifo (
     .clk        (clk),
     .reset      (reset),
@@ -129,34 +130,34 @@ module rre_engine #(
   // Free places are counted from the header, not from the partial: a
   // fragment's partial can arrive long after its header has left the west
   // credit count, so its place must be held from the moment the header lands.
-  logic [4:0] unretired;
+  logic [5:0] unretired;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      unretired <= 5'd0;
+      unretired <= 6'd0;
     end else begin
-      unretired <= unretired + {4'd0, header_valid} - {4'd0, consume_partial};
+      unretired <= unretired + {5'd0, header_valid} - {5'd0, consume_partial};
     end
   end
 
-  assign partial_free = 5'd16 - unretired;
+  assign partial_free = 6'd32 - unretired;
 
   // Outcome FIFO
   // One record per decided fragment whose partial has not been consumed yet:
   // whether it was merged, and the entry that counts its pending partial.
-  // There are never more of them than unretired fragments, so 16 suffice.
+  // There are never more of them than unretired fragments, so 32 suffice.
   logic                outcome_push;
   logic [4:0]          outcome_push_data;
   logic                outcome_pop;
   logic                outcome_valid;
   logic [4:0]          outcome_head;
-  logic [4:0]          outcome_count;
+  logic [5:0]          outcome_count;
   logic                record_merged;
   logic [ENTRIES-1:0]  record_entry;
 
   rre_engine_fifo #(
     .WIDTH         (5),
-    .POINTER_WIDTH (4)
+    .POINTER_WIDTH (5)
   ) u_outcome_fifo (
     .clk        (clk),
     .reset      (reset),
@@ -455,7 +456,8 @@ module rre_engine #(
 
   assign open_stall = (|slot_waiting) || (|slot_head);
 
-  assign issue = !sweeping && !write_slot && queue_valid && entry_available && completion_room && !open_stall;
+  assign issue = !sweeping && !write_slot && queue_valid && entry_available && completion_room && result_room
+               && !open_stall;
 
   // Stage 1 registers
   logic               stage1_hit;

@@ -33,11 +33,12 @@ module rre_write_former #(
   output logic [63:0]               hw_addr,
   output logic [63:0]               hw_byte_en,
 
-  output logic [4:0]                fragment_free,
+  output logic [5:0]                fragment_free,
+  output logic [NUM_ENGINES-1:0]    result_room,
   output logic [7:0]                retired_fragments
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 32;
 
   typedef struct packed {
     logic                   token;
@@ -51,8 +52,7 @@ module rre_write_former #(
   // Record queue
   // A record is staged for a cycle, where its beat counts are formed, and then kept in a head register or
   // behind it in a store, so that the step logic starts from flops. Staging, head and store together hold at
-  // most DEPTH records. A result is queued only while its record is, so fragment_free also bounds every
-  // result FIFO.
+  // most DEPTH records.
   localparam int RECORD_STORE = DEPTH - 1;
 
   logic        staged_valid;
@@ -115,7 +115,7 @@ module rre_write_former #(
   record_t                    record_store_head;
   logic [RECORD_STORE-1:0]    record_write_select;
   logic [RECORD_STORE-1:0]    record_read_select;
-  logic [3:0]                 record_store_count;
+  logic [4:0]                 record_store_count;
   logic                       record_head_take;
   logic                       record_from_store;
   logic                       record_from_staging;
@@ -123,8 +123,8 @@ module rre_write_former #(
   logic                       record_head_clock;
 
   assign record_head_take    = !record_head_valid || record_pop;
-  assign record_from_store   = record_head_take && (record_store_count != 4'd0);
-  assign record_from_staging = record_head_take && (record_store_count == 4'd0) && staged_valid;
+  assign record_from_store   = record_head_take && (record_store_count != 5'd0);
+  assign record_from_staging = record_head_take && (record_store_count == 5'd0) && staged_valid;
   assign record_store_write  = staged_valid && !record_from_staging;
 
   for (genvar entry = 0; entry < RECORD_STORE; entry++) begin : g_record
@@ -168,7 +168,7 @@ module rre_write_former #(
       record_head_valid   <= 1'b0;
       record_write_select <= RECORD_STORE'(1);
       record_read_select  <= RECORD_STORE'(1);
-      record_store_count  <= 4'd0;
+      record_store_count  <= 5'd0;
     end else begin
       if (record_head_take) begin
         record_head_valid <= record_from_store || record_from_staging;
@@ -179,17 +179,22 @@ module rre_write_former #(
       if (record_from_store) begin
         record_read_select <= {record_read_select[RECORD_STORE-2:0], record_read_select[RECORD_STORE-1]};
       end
-      record_store_count <= record_store_count + 4'(record_store_write) - 4'(record_from_store);
+      record_store_count <= record_store_count + 5'(record_store_write) - 5'(record_from_store);
     end
   end
 
-  assign fragment_free = 5'(DEPTH) - 5'(staged_valid) - 5'(record_head_valid) - 5'(record_store_count);
+  assign fragment_free = 6'(DEPTH) - 6'(staged_valid) - 6'(record_head_valid) - 6'(record_store_count);
 
   assert property (@(posedge clk) disable iff (reset)
-    !(record_store_write && record_store_count == 4'(RECORD_STORE)));
+    !(record_store_write && record_store_count == 5'(RECORD_STORE)));
 
   // Result FIFOs, one per engine, each a head register and a store behind it
-  localparam int RESULT_STORE = DEPTH - 1;
+  // They hold half as many as the record queue, so an engine issues a header only while result_room is
+  // high. The flag shows a result five cycles after its issue, which leaves room for this issue and the two
+  // before it in the engine's earlier read slots.
+  localparam int RESULT_DEPTH = 16;
+  localparam int RESULT_STORE = RESULT_DEPTH - 1;
+  localparam int RESULT_ROOM_LIMIT = RESULT_DEPTH - 3;
 
   logic [NUM_ENGINES-1:0]       result_ready;
   logic [NUM_ENGINES-1:0]       result_head_drop;
@@ -270,6 +275,14 @@ module rre_write_former #(
           read_select <= {read_select[RESULT_STORE-2:0], read_select[RESULT_STORE-1]};
         end
         store_count <= store_count + 4'(store_write) - 4'(from_store);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        result_room[engine] <= 1'b0;
+      end else begin
+        result_room[engine] <= (5'(store_count) + 5'(head_valid)) <= 5'(RESULT_ROOM_LIMIT);
       end
     end
 
