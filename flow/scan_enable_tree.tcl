@@ -15,7 +15,7 @@ if {$root_net eq ""} {
 # Tree that placement left
 # Timing-driven placement buffers scan_en for the transition limit as it goes, and on the layout of run
 # signoff-12 that left 3,978 buffers in chains up to 46 levels deep (run record closure-10). The buffers are taken out here, down to the scan flops and clock gates, and a tree is built by
-# location in their place.
+# location in their place. Placement may use a clock inverter (CKINVDC) there as well.
 set loads [list]
 set old_cells [list]
 set frontier [list [list $root_net 0]]
@@ -32,7 +32,7 @@ while {[llength $frontier] > 0} {
       if {[regexp {^(BUF|HB)} $master]} {
         lappend old_cells $inst
         lappend next [list [[$inst findITerm Y] getNet] $inversions]
-      } elseif {[regexp {^INV} $master]} {
+      } elseif {[regexp {^(CK)?INV} $master]} {
         lappend old_cells $inst
         lappend next [list [[$inst findITerm Y] getNet] [expr {1 - $inversions}]]
       } elseif {[[$iterm getMTerm] getName] eq "SE" && !$inversions} {
