@@ -83,12 +83,22 @@ set_output_delay {*}$reg_outside -max [expr {0.3 * $reg_period}] $reg_scan_outpu
 set_output_delay {*}$reg_outside -min 0 $reg_scan_outputs
 
 # Resets
-# rst_n and reg_rst_n are asynchronous at the pins and reach only their two-flop synchronisers, so each gets
-# a one core period bound in place of a port budget, and no hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 714 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+# With scan_mode at 0, rst_n and reg_rst_n are asynchronous at the pins and reach only their two-flop
+# synchronisers, so each gets a one core period bound in place of a port budget, and no hold check. With
+# scan_mode at 1 they drive the synchronous reset of every resettable flop of their domain, so that the test
+# pattern controls them, and the scan modes and the layout give them the scan inputs' budget of 30% of their
+# own clock and a hold check.
+if {[info exists reset_pins_as_scan_inputs]} {
+    set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports rst_n]
+    set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+    set_input_delay {*}$reg_outside -max [expr {0.3 * $reg_period}] [get_ports reg_rst_n]
+    set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
+} else {
+    set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+    set_max_delay 714 -ignore_clock_latency -from [get_ports reg_rst_n]
+    set_false_path -hold -from [get_ports reg_rst_n]
+}
 
 # Crossings between core_clk and reg_clk
 # The clocks are asynchronous. Each synchroniser first stage in the register port is bounded to one core

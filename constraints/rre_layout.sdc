@@ -9,6 +9,10 @@ set reg_period 5000
 # mode (development build closure-10x).
 set crossing_data_pins_only 1
 
+# The reset pins are timed as scan inputs, so that the flow also meets the scan modes' paths from them to
+# every resettable flop
+set reset_pins_as_scan_inputs 1
+
 source [file join [file dirname [file normalize [info script]]] rre_common.tcl]
 
 # The scan pins are left free here so that hold repair also sees the scan inputs of the flops. Every sign-off

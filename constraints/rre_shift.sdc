@@ -10,5 +10,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # against its scan port budget. The tester switches it between shift and capture at this clock.
 set crossing_data_pins_only 1
 
+# The reset pins drive the resets directly and are timed as scan inputs
+set reset_pins_as_scan_inputs 1
+
 source [file join [file dirname [file normalize [info script]]] rre_common.tcl]
 
