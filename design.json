@@ -71,7 +71,9 @@
       "+test=register_reset",
       "+test=reopen",
       "+test=queues",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=open_delay",
+      "+test=short_fragments"
     ],
     "timescale": "1ns/1ps"
   },

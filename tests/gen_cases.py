@@ -28,6 +28,7 @@ OP_WINDOW = 0x0C
 OP_LATENCY = 0x0D
 OP_BACKGROUND = 0x0E
 OP_END = 0x0F
+OP_WEST_ANSWER = 0x10
 
 MODE_ALWAYS = 0
 MODE_RANDOM = 1
@@ -188,10 +189,13 @@ class Scenario:
     def wait(self, cycles):
         self.ops.append(field(OP_WAIT, 255, 248) | field(cycles, 247, 224))
 
-    def drain(self, settle=64):
+    def drain(self, settle=64, host_beats=None, completions=None):
+        """Waits until every operation is through and the host writes and completions given, all so far
+        unless told, have been seen."""
+        host_beats = len(self.model.host_beats) if host_beats is None else host_beats
+        completions = len(self.model.completions) if completions is None else completions
         self.ops.append(field(OP_DRAIN, 255, 248) | field(settle, 247, 224)
-                        | field(len(self.model.host_beats), 95, 64)
-                        | field(len(self.model.completions), 63, 32))
+                        | field(host_beats, 95, 64) | field(completions, 63, 32))
         self.recent_fragments = {}
 
     def completion_mode(self, mode, probability=128):
@@ -231,6 +235,10 @@ class Scenario:
     def window(self, figure, first, last, minimum_pct=0):
         self.ops.append(field(OP_WINDOW, 255, 248) | field(figure, 247, 240)
                         | field(minimum_pct, 239, 232) | field(first, 95, 64) | field(last, 63, 32))
+
+    def west_answer(self, cycles):
+        """The west sender puts a beat on the pins `cycles` cycles after its credit, 1 at least."""
+        self.ops.append(field(OP_WEST_ANSWER, 255, 248) | field(max(0, cycles - 1), 247, 240))
 
     def latency(self, enable, limit=12):
         self.ops.append(field(OP_LATENCY, 255, 248) | field(int(enable), 247, 240)
@@ -1061,6 +1069,129 @@ def build_scan_mode(engines, seed):
     return s
 
 
+def build_open_delay(engines, seed):
+    """Opens of idle contexts posted while an open of the same engine waits for a long fragment's
+    partial, each checked by a fragment that follows the long one."""
+    s = Scenario("open_delay", engines, seed)
+    rng = s.rng
+    last = engines - 1
+    long_length = 60800
+    cases = [
+        {"held": (0, 10), "opens": [(0, 20)], "stall": 0},
+        {"held": (0, 11), "opens": [(0, 21), (1 % engines, 22)], "stall": 0},
+        {"held": (last, 12), "opens": [(last, 23)], "stall": 200},
+        {"held": (0, 13), "opens": [(0, 24), (0, 24), (0, 25), (2 % engines, 26)], "stall": 0},
+        {"held": (0, 14), "opens": [(0, 27)], "stall": 0, "reopens": 5},
+    ]
+    for case in cases:
+        s.open(case["held"][0], case["held"][1], 65472)
+    s.drain()
+
+    for case in cases:
+        held = case["held"]
+
+        # The long fragment is merged and holds its context until its partial arrives
+        long_fragment = rm.Fragment(held[0], held[1], s.generation[held], 0, long_length, rng.getrandbits(32))
+        send_all(s, [long_fragment], stall_after=300 if case["stall"] else 0, stall_cycles=case["stall"])
+        long_written = len(s.model.host_beats)
+        done = len(s.model.completions)
+        s.wait(20)
+
+        # The header is in the engine well before the reopen is posted, so the fragment comes first. Five
+        # reopens in a row all wait for the same partial, and each replaces the one before it.
+        for _ in range(case.get("reopens", 1)):
+            s.open(held[0], held[1], 640, assume_processed=True)
+        for key in case["opens"]:
+            s.open(key[0], key[1], 640)
+
+        # Every message sent after the long fragment, so that it reaches the engine after the opens
+        lists = [new_message(s, key, 640, [(0, 192), (192, 448)], good=True)
+                 for key in dict.fromkeys(case["opens"])]
+        send_all(s, [message[0] for message in lists] + [message[1] for message in lists])
+
+        # A refused fragment shows in the counter before its missing host writes stop the run
+        s.drain(host_beats=long_written, completions=done)
+        s.read(rm.REG_REFUSED_FRAGMENT)
+        s.drain()
+
+    # Every reopen stands
+    for case in cases:
+        send_all(s, new_message(s, case["held"], 640, [(320, 320), (0, 320)], good=True))
+    s.drain()
+    s.check_counters()
+    s.check_status()
+    return s
+
+
+def build_short_fragments(engines, seed):
+    """West rate for fragments of one to eight beats with a sender that answers late, then
+    completions held while hundreds of single-beat fragments pass them."""
+    s = Scenario("short_fragments", engines, seed)
+    rng = s.rng
+    sizes = [1, 2, 3, 4, 8]
+    answers = [8, 4]
+    beats = 1000
+
+    # One message per engine for each answer time and size, all opened first
+    per_engine = {size: beats // size // engines for size in sizes}
+    contexts = {}
+    for answer in answers:
+        for size in sizes:
+            contexts[answer, size] = [(engine, 16 + len(contexts)) for engine in range(engines)]
+            for key in contexts[answer, size]:
+                s.open(key[0], key[1], 64 * size * per_engine[size])
+    s.drain()
+
+    # Fragments to the engines in turn, one window per answer time and size in loop order. The
+    # bench takes a whole percent as the minimum, so the goal of 99.5% is checked at 99.
+    for answer in answers:
+        s.west_answer(answer)
+        for size in sizes:
+            count = per_engine[size]
+            pieces = [(64 * size * index, 64 * size) for index in range(count)]
+            lists = [new_message(s, key, 64 * size * count, pieces, good=rng.random() < 0.5)
+                     for key in contexts[answer, size]]
+            first = s.fragment_count
+            send_all(s, [message[index] for index in range(count) for message in lists])
+            total = count * engines
+            s.window(FIGURE_THROUGHPUT, first + total // 10, first + total - total // 20, minimum_pct=99)
+        s.drain()
+    s.west_answer(1)
+
+    # Seven completions held, then single-beat fragments that give none pass them
+    closed = [(engine, 250 + index) for index in range(2) for engine in range(engines)]
+    for number, passing in enumerate((140, 300, 600)):
+        keys = [(index % engines, 100 + 8 * number + index) for index in range(7)]
+        for key in keys:
+            s.open(key[0], key[1], rng.randint(1, 500))
+        s.drain()
+        s.completion_mode(MODE_HELD)
+        held = len(s.model.completions)
+        for key in keys:
+            length = s.model.contexts[key].length
+            send_all(s, new_message(s, key, length, [(0, length)], good=length > 1 and rng.random() < 0.5))
+        for index in range(passing):
+            key = closed[index % len(closed)]
+            send_all(s, [rm.Fragment(key[0], key[1], 0, 0, rng.randint(1, 64), rng.getrandbits(32))],
+                     expect="refused")
+        s.drain(completions=held)
+        s.read(rm.REG_REFUSED_FRAGMENT)
+        s.completion_mode(MODE_ALWAYS)
+        s.wait(40)
+        s.read(rm.REG_COMPLETIONS)
+
+        # More refused fragments, so that completions that wait for later traffic still leave
+        # and the run goes on to its figures
+        for index in range(200):
+            key = closed[index % len(closed)]
+            send_all(s, [rm.Fragment(key[0], key[1], 0, 0, 64, rng.getrandbits(32))], expect="refused")
+        s.drain()
+
+    s.check_counters()
+    s.check_status()
+    return s
+
+
 BUILDERS = {
     "workload": build_workload,
     "misaligned": build_misaligned,
@@ -1072,6 +1203,8 @@ BUILDERS = {
     "reopen": build_reopen,
     "queues": build_queues,
     "scan_mode": build_scan_mode,
+    "open_delay": build_open_delay,
+    "short_fragments": build_short_fragments,
 }
 
 
