@@ -86,8 +86,8 @@ set_output_delay {*}$reg_outside -min 0 $reg_scan_outputs
 # With scan_mode at 0, rst_n and reg_rst_n are asynchronous at the pins and reach only their two-flop
 # synchronisers, so each gets a one core period bound in place of a port budget, and no hold check. With
 # scan_mode at 1 they drive the synchronous reset of every resettable flop of their domain, so that the test
-# pattern controls them, and the scan modes and the layout give them the scan inputs' budget of 30% of their
-# own clock and a hold check.
+# pattern controls them. The shift mode gives them the scan inputs' budget of 30% of their own clock and a
+# hold check, and the capture mode holds them inactive.
 if {[info exists reset_pins_as_scan_inputs]} {
     set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports rst_n]
     set_input_delay {*}$core_outside -min 0 [get_ports rst_n]

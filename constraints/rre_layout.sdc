@@ -9,8 +9,8 @@ set reg_period 5000
 # mode (development build closure-10x).
 set crossing_data_pins_only 1
 
-# The reset pins are timed as scan inputs, so that the flow also meets the scan modes' paths from them to
-# every resettable flop
+# The reset pins are timed as scan inputs, as in the shift mode, so that hold repair sees their paths to every
+# resettable flop
 set reset_pins_as_scan_inputs 1
 
 source [file join [file dirname [file normalize [info script]]] rre_common.tcl]
@@ -24,3 +24,6 @@ set_false_path -from [get_ports scan_mode]
 # hold check does not depend on the period and stays, so that hold repair covers the enables at FF.
 set_false_path -setup -from [get_ports scan_en]
 
+# The reset pins are timed for setup only in the shift mode, at 10 ns, and capture holds them inactive, so their
+# setup check at the core period is dropped and the hold check stays, as for scan_en
+set_false_path -setup -from [get_ports {rst_n reg_rst_n}]
