@@ -470,9 +470,11 @@ proc split_trunk_nets {block limit} {
 
     # A clock gate at its largest size cannot be copied, because the equivalence check pairs gates by name,
     # so a BUFx24 beside it drives the net instead. That gate's registers come one buffer later, so it is kept
-    # for nets that would come out over the target once routed.
+    # for nets that would come out over the target once routed. Routed, these nets read 2.4 to 14.7 ps over
+    # this estimate on the first layout of run record repair-1, where a net estimated at 39.8 ps came out at
+    # 54.5 ps, over the clock slew limit, with no larger gate for the ECO stage to fit.
     if {$master eq "ICGx8DC_ASAP7_75t_L"} {
-      if {$worst <= $limit + 6.0} {
+      if {$worst <= $limit + 2.0} {
         continue
       }
       insert_buffer -load_pins [get_pins [lmap load $loads {lindex $load 0}]] -buffer_cell BUFx24_ASAP7_75t_L \
