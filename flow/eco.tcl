@@ -71,6 +71,50 @@ proc clock_nets_to_size {block limit} {
   return $count
 }
 
+# Data nets with far more wire than their pins need: over three times their span plus 60 um, or, with
+# slow_only set or a load over 76 ps, over twice their span plus 30 um
+proc detour_nets {block slow_only} {
+  set detours [list]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set xs [list]
+    set ys [list]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set wire [expr {[[$net getWire] getLength] / 1000.0}]
+    if {$wire > 3.0 * $span + 60.0 && !$slow_only} {
+      lappend detours $net
+    } elseif {$wire > 2.0 * $span + 30.0} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > 76.0} {
+          lappend detours $net
+          break
+        }
+      }
+    }
+  }
+  return $detours
+}
+
 # Repair
 # Only failing ends are repaired, and the router then takes up the nets whose pins were changed or moved.
 # Hold is judged and repaired under the fast corner's own derates, as in the earlier stages.
@@ -90,6 +134,7 @@ proc clock_nets_to_size {block limit} {
 # (flow/register_sizes.tcl); that saved 0.24 mW at the workload (run record closure-9). The buffers and
 # inverters are stepped down in the route stage, before detailed routing.
 source $flow_dir/register_sizes.tcl
+set rerouted_last 0
 for {set round 1} {$round <= 5} {incr round} {
   set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
   use_derates fast
@@ -104,6 +149,29 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   # The fifth reading times the fourth round's repairs and reroutes. Without it, a variant of run record
   # closure-12 carried six data pins over the transition limit from that round into the final database.
+  # A fourth round's reroute can itself leave a detour over the slew limit, which only this reading sees. Such
+  # nets alone are routed again, and the result is read once more.
+  if {$round == 5 && $setup_slack >= 0 && $hold_slack >= 0 && $clock_over == 0 && !$rerouted_last} {
+    set detours [detour_nets $block 1]
+    if {[llength $detours] > 0} {
+      puts "Eco: [llength $detours] nets with detours over the slew limit routed again"
+      global_route -start_incremental
+      foreach net $detours {
+        odb::dbWire_destroy [$net getWire]
+      }
+      global_route -end_incremental
+      detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+      write_db $results/6_eco.odb
+      write_def $results/6_eco.def
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $results/6_eco.spef
+      read_spef $results/6_eco.spef
+      read_sdc $flow_dir/../constraints/rre_layout.sdc
+      set rerouted_last 1
+      incr round -1
+      continue
+    }
+  }
   if {$round == 5} {
     puts "Eco: still failing after four rounds of repair"
     exit 1
@@ -139,34 +207,12 @@ for {set round 1} {$round <= 5} {incr round} {
   # Detours
   # A crowded incremental route once left a data net with 126 um of wire between pins 21 um apart, over its
   # slew limit. Nets with far more wire than their pins need are routed again on their own, which gave that
-  # net its 22 um back. Clock nets keep their wires: their non-default rule and the macro clock taps make them
+  # net its 22 um back. On a layout of run record repair-1 the fourth round's reroute left a net with 70.5 um
+  # between pins 15.6 um apart at 95 ps of slew, so a net with more than twice its span plus 30 um is routed
+  # again too when a load reads over 76 ps. Routing all 64 such nets again, slow or not, left the router 17
+  # violations it could not clear. Clock nets keep their wires: their non-default rule and the macro clock taps make them
   # long by design, and routing 39 of them again left 273 router violations over the delay line.
-  set detours [list]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    set xs [list]
-    set ys [list]
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xCenter]
-      lappend ys [$box yCenter]
-    }
-    if {[llength $xs] < 2} {
-      continue
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {[[$net getWire] getLength] / 1000.0 > 3.0 * $span + 60.0} {
-      lappend detours $net
-    }
-  }
+  set detours [detour_nets $block 0]
   puts "Eco: [llength $detours] nets with detours routed again"
   if {[llength $detours] > 0} {
     global_route -start_incremental
