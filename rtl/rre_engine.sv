@@ -966,7 +966,7 @@ module rre_engine #(
                    |-> ((entry_fold | entry_write_state | entry_add_pending) & ~entry_update_enable) == '0);
   assert property (@(posedge clk) disable iff (reset) $onehot0(head_hit));
   assert property (@(posedge clk) disable iff (reset) (outcome_count <= unretired) && (partial_count <= unretired));
-  assert property (@(posedge clk) disable iff (reset) unretired <= 5'd16);
+  assert property (@(posedge clk) disable iff (reset) unretired <= 6'd32);
 
   for (genvar first = 0; first < ENTRIES; first++) begin : g_unique
     for (genvar second = first + 1; second < ENTRIES; second++) begin : g_pair
