@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include tools/checks.mk
 include tools/mutant.mk
+include tools/probes.mk
 
 .PHONY: all test ci bench verify early model signoff release handoff macro_power layout_image
 
