@@ -40,10 +40,11 @@ model:
 # Continuous integration: tests, bench and mutants, the flow through detailed
 # routing with its gate, the early sign-off and the equivalence proof
 # Two jobs run side by side: the bench and the early sign-off beside the layout stages, and the flow gate
-# beside the ECO and final stages that the equivalence proof needs.
+# beside the ECO and final stages that the equivalence proof needs. Every step runs even when one fails, so
+# that CI reports them all, and CI fails if any did.
 CI_STEPS := test verify place check_floorplan early route flow_gate equiv
 ci:
-	$(MAKE) -j 2 $(CI_STEPS)
+	$(MAKE) -k -j 2 $(CI_STEPS)
 
 # README layout pictures
 # doc/images/rre_layout.png (release 1.1) and rre_layout_head.png (the layout at HEAD) are generated files,
