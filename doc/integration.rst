@@ -111,7 +111,9 @@ Clocks
 ------
 
 The two clocks are asynchronous, and every crossing between them is inside the block. Each clock must run while
-its reset is held.
+its reset is held, and ``reg_clk`` must also run from the fall of ``rst_n`` until STATUS.core_ready reads 1,
+because the register side clears the open FIFO's write pointer only while it sees core_ready low. Without it, up
+to seven opens posted before a core reset are applied again after it.
 
 =========  ===========  ================  ======================  =====================  ============
 Clock      Port         Period            Reference, SS aged      Reference, FF          Sinks
@@ -183,6 +185,14 @@ so that every transfer output of the domain is low before release.
 The engines then sweep their contexts for 256 cycles, and the west returns its first credit only when the sweep
 ends. ``reg_rst_n`` clears the register side only, and the core keeps running. The first usable cycle of every
 link after each reset is given in the interface document, section Resets.
+
+In the functional mode each reset pin reaches only its synchronizer, and the constraints bound it to one core
+period with no hold check. With ``scan_mode`` at 1 the pins drive the resets of every resettable flop directly.
+The shift mode times ``rst_n`` on ``core_clk`` and ``reg_rst_n`` on ``reg_clk`` with the scan inputs' budget:
+at most 30% of the clock after the reference edge, and a hold check against an arrival at the edge. The capture
+mode, at speed, holds both pins at 1, so pattern generation must keep them high (resets inactive) through every
+at-speed capture cycle. A capture at the shift clock may move them, because the shift mode times every path
+from them at 10 ns with ``scan_en`` free.
 
 Scan
 ----

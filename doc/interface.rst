@@ -60,7 +60,7 @@ from the length, and takes the bytes it writes and sums from ``in_byte_valid``, 
 fragment of length 0 is one beat with no valid lane.
 
 Beats of one fragment come in order and are never interleaved with another fragment's beats, but ``in_valid``
-may drop between them while the sender waits for credits.
+may drop between them at any time.
 
 ======  =========================================================================
 Bits    Header field
@@ -81,7 +81,10 @@ The end of a fragment is offset + length on 17 bits, so a message holds at most 
 and the block never has more than 16 credits outstanding. A credit is returned only when every queue that the
 beat might need (the delay line, every engine's header queue and partial FIFO, the former's fragment queue and
 the completion queue's free places) has room beyond the beats and credits already in flight, because the
-engine that a beat will need is not known when the credit is given. The block never drops a credited beat.
+engine that a beat will need is not known when the credit is given. The block never drops a credited beat. A
+sender that puts each beat on the pins at most 8 cycles after the cycle in which its ``in_credit`` was high gets
+one beat a cycle for fragments of every length, as long as the east side keeps up (a fragment that needs one more
+host beat than west beats, section Host writes, takes that beat from the east port).
 
 Host writes
 -----------
@@ -108,7 +111,7 @@ Completions
 -----------
 
 ``cq_valid`` and ``cq_ready`` form a valid/ready pair. A completion is taken at a rising edge where both are
-high, and ``cq_data`` is held while ``cq_valid`` is high and ``cq_ready`` low.
+high. ``cq_valid`` and ``cq_data`` are both held until the completion is taken.
 
 =======  ======================================================================================
 Bits     Completion field
@@ -183,9 +186,11 @@ Register port
 
 The port uses a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr``
 and ``reg_wdata`` stable, and the block raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then
-lowers ``reg_req``, the block lowers ``reg_ack``, and only then may the host raise the next request. With a host
-that answers in its next cycle, a posted write takes about four ``reg_clk`` cycles (20 ns). Registers are 32
-bits wide at byte addresses, and ``reg_addr`` bits 1:0 must be 0.
+lowers ``reg_req``, the block lowers ``reg_ack``, and only then may the host raise the next request. A posted
+write takes four ``reg_clk`` cycles (20 ns) with a host that lowers ``reg_req`` in the cycle in which ``reg_ack``
+rises, and six (30 ns) with a host that registers ``reg_ack`` first. An open is two such writes, 8 or 12
+``reg_clk`` cycles (56 or 84 core cycles). Registers are 32 bits wide at byte addresses, and ``reg_addr`` bits
+1:0 must be 0.
 
 ==============================  ================  ==========  ========================================================
 Address                         Name              Access      Meaning
@@ -208,20 +213,30 @@ In the context addresses, e is the engine number (address bits 14:11) and c the 
 **Opening a context.** Software writes CTX_BASE_LO and then CTX_COMMIT of the same context, two posted writes.
 CTX_BASE_LO is held in one staging register together with its engine and context. CTX_COMMIT pushes the open
 (engine, context, base, generation, length, descriptor) into a four-entry FIFO that crosses to the core, and is
-acknowledged once the open is queued. A commit may reuse the staged base, and each commit is one open. When the
-FIFO is full, ``reg_ack`` waits until it has room. A CTX_COMMIT whose engine and context differ from the staged
-ones is dropped and sets commit_mismatch. An open with length 0 leaves the context CLOSED.
+acknowledged once the open is queued. A commit may reuse the staged base, and each commit is one open. A
+CTX_COMMIT whose engine and context differ from the staged ones is dropped and sets commit_mismatch. A
+CTX_COMMIT that gets access_error is not compared with the staging register and never sets commit_mismatch. An
+open with length 0 leaves the context CLOSED.
+
+Each engine holds five opens, one for each of its four write-back entries and one more. An open that waits for a
+partial of its context (section Where requests meet) waits there, and opens of other contexts pass it. A later
+open of a context whose earlier open still waits replaces that open, which then never takes effect. At most four
+opens of an engine can wait for partials, so the FIFO hands an open to its engine within three core cycles, and an
+open never waits behind another context's open. The FIFO is therefore empty whenever software posts the next
+open while the core runs, and open_fifo_full reads 1 and ``reg_ack`` waits only if four opens are queued, which
+the core's answer time rules out at the fastest handshake.
 
 Software gives every open of a context a generation different from the previous one's. A fragment that arrives
 64 or more opens late can therefore match by accident, which the sender must rule out.
 
 **Errors.** An access to an unmapped address or to a context of an engine at or above ``NUM_ENGINES``, and an
-access to a core register (0x0010 to 0x001C) or CTX_COMMIT while core_ready is 0, is acknowledged and sets
-access_error. Such a write is dropped and such a read returns 0. Reads of write-only registers return 0, and
+access to a core register (0x0010 to 0x001C), or a write to CTX_COMMIT, while core_ready is 0, is acknowledged
+and sets access_error. Such a write is dropped and such a read returns 0. Reads of write-only registers return 0, and
 writes to read-only registers are ignored, neither setting access_error.
 
 **Counters.** The four counters are 32 bits wide, wrap, and are cleared by ``rst_n``. A read crosses to the core
-and returns the count at some cycle between the request and the acknowledge.
+and returns the count at some cycle between the request and the acknowledge. A read that meets a core reset
+returns such a count (0 once the reset has cleared it), or 0 with access_error.
 
 Where requests meet
 -------------------
@@ -242,8 +257,14 @@ A fold and a merge on one context            The order is free. Both take effect
                                              makes the context COVERED with nothing pending.
 An open and a merged fragment whose partial  The open waits until that partial has been folded, so an old
 has not arrived                              partial never reaches the new message. The wait can be as long
-                                             as the longest fragment of the old message in flight, and lasts
-                                             while fragments of the context keep arriving every two cycles.
+                                             as the longest fragment of the old message in flight. The open
+                                             reaches its engine within the open delay, as any other, and
+                                             from then on the engine holds back every header of its context
+                                             (and the headers behind them in the engine's header queue). The
+                                             open therefore takes effect once the partials already merged
+                                             are folded, and fragments that arrive after it reached the
+                                             engine wait for it and are judged by the new context, so an
+                                             old-generation one is refused.
 A completion and the host writes before it   The completion is presented no earlier than the last host
                                              beat of every fragment that arrived before its decision.
 A duplicate after a reopen                   Refused by its generation and counted in REFUSED_FRAGMENT.
@@ -252,7 +273,9 @@ A duplicate after full coverage              Refused while the context is COVERE
 A fragment past the expected length          PAST_END exception. Its payload is not written, even the part
                                              inside the buffer.
 A retransmission after a completion          Refused, also while the completion is held by ``cq_ready``.
-Two opens of one context back to back        Applied in order, and the second one stands.
+Two opens of one context back to back        The second one stands. If the first still waits for a
+                                             partial when the second reaches the engine, the second
+                                             replaces it and the first never takes effect.
 A header for a missing engine                Dropped and counted. The former keeps the fragment's place, so
 within other traffic                         the order of the other fragments is kept.
 A register access caught by ``reg_rst_n``    Lost if not yet acknowledged. If ``reg_req`` is still high when
@@ -261,19 +284,26 @@ A register access caught by ``reg_rst_n``    Lost if not yet acknowledged. If ``
                                              is dropped with commit_mismatch because the reset cleared the
                                              staging register. No open is executed twice, and an open
                                              whose CTX_COMMIT was not acknowledged must be posted again.
-A register access caught by ``rst_n``        Register-side registers answer normally. A core register read
-                                             or CTX_COMMIT gets access_error. Opens already in the FIFO are
-                                             lost, as is every context.
+A register access caught by ``rst_n``        Register-side registers answer normally. The register side
+                                             learns of the reset only when core_ready has crossed, so a
+                                             CTX_COMMIT acknowledged in the first four ``reg_clk`` cycles
+                                             after ``rst_n`` falls can still go without access_error, and
+                                             its open is lost with every context. Later, a core register access
+                                             or a CTX_COMMIT write gets access_error. Opens already in the
+                                             FIFO are lost, as is every context.
 ===========================================  ===========================================================
 
 **Open delay.** An open of a context that no pending partial holds, and that receives no fragment meanwhile, takes
 effect in the engine within 48 core cycles of the ``reg_clk`` edge at which ``reg_ack`` rises for its CTX_COMMIT.
-The sender must not send the new message's first fragment to the west pins earlier.
+Opens of other contexts, waiting or not, do not lengthen it. The first beat of the new message may be sampled at
+the first rising ``clk`` edge that is 48 core cycles or more after that ``reg_clk`` edge, and not earlier. An open
+that waits for a partial reaches its engine within the same 48 cycles.
 
 Resets
 ------
 
-Each clock domain has its own reset, synchronized inside the block and applied synchronously. From the fourth cycle
+Each clock domain has its own reset, synchronized inside the block and applied synchronously. Cycles after a reset
+pin changes are counted by the rising edges of that domain's clock after the change. From the fourth cycle
 after a reset pin falls, every output of that domain that starts a transfer (``in_credit``, ``hw_valid``,
 ``cq_valid``, or ``reg_ack``) is low, and it stays low until the first cycle given below. No port takes a
 transfer while the logic behind it is in reset.
@@ -282,6 +312,9 @@ A core reset (``rst_n``) clears every context, queue, counter and credit of the 
 engine share ``rst_n`` at the NIC top, so their credits are void as well. After ``rst_n`` rises the engines sweep
 all 256 contexts to CLOSED, which takes 256 cycles and a few more. The register side keeps running. It sees
 core_ready fall, answers core accesses with access_error until the sweep ends, and loses the opens in its FIFO.
+It clears the FIFO's write pointer only while ``reg_clk`` runs and it sees core_ready low, so ``reg_clk`` must
+run from the fall of ``rst_n`` until STATUS.core_ready reads 1. Otherwise up to seven opens posted before the
+reset are applied again after it, with their old base, length and generation.
 
 A register reset (``reg_rst_n``) clears the register side only. The core keeps running and opens already in the
 FIFO are executed once. BASE_HI, the staging register and the STATUS error bits are cleared.
@@ -289,8 +322,8 @@ FIFO are executed once. BASE_HI, the staging register and the STATUS error bits 
 =========================  ===========================================================================
 Link                       First usable cycle after a reset
 =========================  ===========================================================================
-West, after ``rst_n``      The first ``in_credit`` comes when the sweep ends, no earlier than 256 core
-                           cycles after ``rst_n`` rises. A beat may follow in the cycle after the credit.
+West, after ``rst_n``      The first ``in_credit`` comes when the sweep ends, 261 core cycles after
+                           ``rst_n`` rises. A beat may follow in the cycle after the credit.
 East host writes, after    The write engine may return credits from the fourth core cycle after
 ``rst_n``                  ``rst_n`` rises. ``hw_valid`` rises only with a beat and a credit.
 East completions, after    ``cq_ready`` may be high at any time. No completion can come before an open.

@@ -56,7 +56,10 @@ pointer has passed it, so a fragment split by a west credit stall waits for its 
 
 The completion queue stamps each completion with the number of fragments dispatched when it was decided, and
 releases it only when the former has retired that many fragments. A completion therefore never overtakes the host
-writes of its message, or of any fragment that arrived before it.
+writes of its message, or of any fragment that arrived before it. The stamp and the retired count are 8 bits wide
+and compared modulo 256, which reads correctly only for the first 128 retirements after the release, so every
+entry is compared in every cycle and keeps its release in a flag of its own. A completion held behind a
+``cq_ready`` that stays low therefore leaves as soon as it reaches the head, however many fragments pass it.
 
 The engine
 ----------
@@ -116,12 +119,18 @@ applies when the merge would leave more than eight intervals, or exactly eight w
 the last ending below the expected length, which is nine holes. The OK completion is decided when the context is
 COVERED and its pending count reaches 0, in either a merge or a fold update.
 
-**Opens.** An open from the register port waits in a one-entry buffer and is written in the next write slot when no
-write-back entry holds its context, ahead of any write-back. While an open waits for such a write slot the engine
-issues no header, which costs one read slot. An open never needs to test for fragments in flight, because every
-fragment between its read and the end of stage 2 holds an entry. While the open waits for an entry to be freed,
-headers of its context are still issued, so a sender that keeps one context busy at a fragment every two cycles
-holds the open back for as long as it does.
+**Opens.** An open from the register port goes into one of five open slots of its engine, one for each write-back
+entry and one more. A slot is written in the next write slot in which no write-back entry holds its context, ahead
+of any write-back. While a slot waits for such a write slot the engine issues no header, which costs one read slot.
+An open never needs to test for fragments in flight, because every fragment between its read and the end of stage
+2 holds an entry. A slot whose context holds an entry waits until the entry is freed, and the other slots go ahead
+of it. The engine holds back every header of a context that has an open in a slot, so the entry is freed once
+the partials already merged are folded, and the fragments that arrive meanwhile are judged by the new context. A
+header held back also holds the headers behind it in the header queue, for the few cycles until the partial
+arrives. Only contexts that hold an entry can wait, so at most four slots wait, and a slot that can go is free
+again within three cycles. An open of a context that already has a slot replaces that slot's open, which
+therefore never takes effect, so an open of another context always finds a free slot within three cycles. Opens
+therefore never wait behind one another in the register port's crossing.
 
 **Reset sweep.** After a core reset each engine writes CLOSED into all 256 metadata words, one a cycle, and then
 raises ``sweep_done``. The interval macros are not swept, since slots at or above the interval count are ignored.
@@ -159,34 +168,56 @@ Queue                                     Depth      Reason
 ========================================  =========  =====================================================
 west credits outstanding                  16         full rate with a sender that answers within 8 cycles
 header queue, per engine                  16         holds every credited fragment for one engine
-partial FIFO, per engine                  16         as the header queue
+partial FIFO, per engine                  32         a place from header to fold, for the credit rule
 write-back buffer, per engine             4          contexts with partials pending, a header waits when full
-former fragment queue (results inside)    16         one record per credited fragment
+former fragment queue                     32         one record from dispatch until its host beats have left
+former result FIFO, per engine            16         an engine issues a header only while its FIFO has room
 delay line                                64 beats   credited beats and beats held by east back-pressure
 completion queue                          32         a reservation for every fragment inside the block
-open FIFO                                 4          opens waiting for their engines, ``reg_ack`` waits when full
+open slots, per engine                    5          one per write-back entry that an open can wait for, and one
+open FIFO                                 4          opens crossing to their engines, ``reg_ack`` waits when full
 ========================================  =========  =====================================================
 
 **West credit rule.** A credit is given in a cycle when the engines have finished their sweep, fewer than 16
-credits are outstanding, and the least free place count over every queue in the table (``credit_room``) exceeds
-R. R counts the credits outstanding plus every beat during the five cycles from the ingress registers until its
-queue entries show in ``credit_room``, which reaches the ingress through two register stages. Every queue counts a
-place from the moment its item can be created, because the engine of the beat a credit pays for is not known.
-At one beat a cycle R settles at L + 5, where L is the number of cycles from the credit decision to the beat in
-the ingress registers (one for the ``in_credit`` flop, the sender's answer time, one for the ingress flop). The
-header queue then needs L + 5 < 16, so the sender must answer a credit within 8 cycles. A slow engine or a
-held ``cq_ready`` fills its queues, ``credit_room`` drops and the west stops, and no queue overflows.
+credits are outstanding, and the least free place count over the queues in the table (``credit_room``) exceeds
+R. The queues counted are the delay line, every engine's header queue and partial FIFO, the former's fragment
+queue and the completion queue's free places. R counts the credits outstanding plus every beat during the five
+cycles from the ingress registers until its queue entries show in ``credit_room``, which reaches the ingress
+through two register stages. Every queue counts a place from the moment its item can be created, because the
+engine of the beat a credit pays for is not known, so at one fragment a cycle each of these queues needs R free
+places beyond those its own fragments hold.
+
+The sender's answer time N counts from the cycle in which ``in_credit`` is high to the cycle in which the beat is
+on the pins, so a beat in the next cycle answers in one cycle. At one beat a cycle R settles at L + 5, where L = N
++ 2 is the number of cycles from the credit decision to the beat in the ingress registers. The header queue, which
+holds at most one header at full rate, then needs L + 5 < 16, so the sender must answer a credit within 8 cycles.
+The other queues hold more at one fragment a cycle. The former keeps a record from dispatch until the fragment's
+host beats have left, about eight cycles, and a partial FIFO place lasts from the header to the fold. Both are
+therefore 32 deep, twice the header queue. With one-beat fragments to the engines in turn and N = 8, the least free
+counts over a steady stretch are 15 in the header queues, 26 in the former's queue, 28 to 31 in the partial FIFOs,
+19 to 22 in the completion queue and 59 in the delay line, at 2, 4 and 6 engines, and every fragment size from one
+to four beats runs at one beat a cycle (``make credit_probe``, run record repair-1). At N = 9 the header queue
+binds and the rate falls to about 94%. A slow engine or a held ``cq_ready`` fills its queues, ``credit_room`` drops
+and the west stops, and no queue overflows.
+
+The former's result FIFOs are not counted in ``credit_room``, because a result exists only once its engine has
+issued the header. An engine issues a header only while its result FIFO holds 13 or fewer results, as the
+former last reported it. A result reaches the FIFO three cycles after its issue and shows in the report two
+cycles later, so the report leaves room for the issue and the two before it in the engine's earlier read slots,
+and a full FIFO holds back the engine's header queue, which is counted.
 
 **Rates.** The input caps headers at one a cycle and each engine takes one every two cycles, so four engines
 are limited by the input. One context takes one fragment every two cycles. The bench's workload figure counts
 west beats accepted over the cycles of its steady window, and the specification's goal is at least 99.5%.
 
-**Open rate and the smallest full-rate message.** A posted register write takes about four ``reg_clk`` cycles of
-handshake, 20 ns. An open is two writes, about 40 ns or 56 core cycles, and the port is shared by all engines,
-so the block opens one context every 56 core cycles at best. At one beat a cycle a message therefore needs at
-least 56 beats, 3,584 bytes, for opens to keep up. A stream of 1,500-byte messages (24 beats each) is limited
-to 24/56, about 43% of the west rate. The open FIFO lets four opens run ahead, so a burst of shorter messages is
-absorbed when longer ones follow.
+**Open rate and the smallest full-rate message.** A posted register write takes four ``reg_clk`` cycles of
+handshake (20 ns) with a host that lowers ``reg_req`` in the cycle in which ``reg_ack`` rises, and six (30 ns)
+with a host that registers ``reg_ack`` first. An open is two writes, 56 or 84 core cycles, and the port is shared
+by all engines, so the block opens one context every 56 or 84 core cycles at best. At one beat a cycle a message
+therefore needs at least 56 beats (3,584 bytes) or 84 beats (5,376 bytes) for opens to keep up. A stream of
+1,500-byte messages (24 beats each) is limited to 24/56, about 43% of the west rate, or 24/84, about 29%.
+Software can post opens ahead of their messages, so a burst of shorter messages is absorbed when longer ones
+follow.
 
 **Misaligned fragments.** A fragment of W west beats leaves as H = ceil((off mod 64 + length) / 64) host beats,
 which is W or W + 1. H = W + 1 exactly when the offset within the line plus the bytes of the last west beat
@@ -364,6 +395,17 @@ domain. Every chain begins and ends on an ungated flop, and no synchronizer's fi
 ``func`` and 1 in ``shift`` and ``capture``. ``scan_en`` is held at 0 in ``func`` and ``capture`` (at speed) and is
 free in ``shift`` (both clocks 10 ns), where its tree to every SE pin is timed against the 30% scan port budget,
 because the tester switches it at the shift clock.
+
+With ``scan_mode`` at 0 the reset pins reach only their two-flop synchronizers, so ``func`` bounds them to one core
+period with clock latency ignored and cuts their hold check. With ``scan_mode`` at 1 each pin drives the
+synchronous reset of every resettable flop of its domain, so that the test pattern controls it. ``shift`` therefore
+times ``rst_n`` on ``core_clk`` and ``reg_rst_n`` on ``reg_clk`` as the scan inputs are timed, arriving at most 30%
+of the clock after the reference edge and at the earliest with it, with hold checked. ``capture`` holds both pins
+at 1 by case analysis, so the tester must keep the resets inactive through at-speed capture cycles, while a capture
+at the shift clock, which ``shift`` times, may move them. Timing them at speed would need the whole reset tree
+within 30% of the core period, and on the first layout of the repaired RTL the tree missed that by up to 48.3 ps at
+the tree stage (run record repair-1). The layout constraints give the pins the scan inputs' budget for hold and
+drop their setup check, as for ``scan_en``, so that hold repair covers their paths to every resettable flop.
 
 The ``scan_en`` tree is built by location after placement, in place of the buffers that timing-driven placement
 strings along it for the transition limit (3,972 in chains up to 46 levels deep on the layout of signoff-12).
@@ -760,7 +802,8 @@ The macro count is three per engine plus nine.
 
 The first synthesis (run record synth-1) gave 80,049 cells at four engines, with 9.9% of them SLVT. One engine
 alone is about 13,150 cells, so three engines would give about 66,900 and five about 93,200. ``NUM_ENGINES``
-therefore stays at 4, with 21 macros.
+therefore stays at 4, with 21 macros. The open slots and the deeper queues of run record repair-1 add 3,689
+registers, and synthesis now gives 86,799 cells at four engines and 71,089 at three, so four is still nearest.
 
 Verification plan
 -----------------
@@ -799,6 +842,13 @@ Bench run                    Covers
 ``+test=scan_mode``          ``scan_mode`` high and ``scan_en`` low, in which the reset pins drive the resets
                              directly, with traffic after the reset and a register reset and a core reset in
                              mid-traffic
+``+test=open_delay``         opens of idle contexts, on the same engine and on others, posted while an open of
+                             that engine waits for the partial of a 950-beat fragment (whole or with a stall),
+                             five reopens in a row of the waiting context, and the first fragments of every
+                             opened message right behind the long one
+``+test=short_fragments``    fragments of 1, 2, 3, 4 and 8 beats to the engines in turn with the sender answering
+                             a credit 8 and 4 cycles late, a rate window for each, and seven completions held by
+                             ``cq_ready`` while 140, 300 and 600 refused fragments pass them
 ===========================  =========================================================================================
 
 Outside the bench, the sign-off command runs the testbench on the RTL and the netlists, coverage and mutants,
