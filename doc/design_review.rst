@@ -40,7 +40,7 @@ by their plusargs. Runs of the layout flow are named by their run record.
      - A hundred single-beat fragments to one engine overflow its header queue, and a held ``cq_ready`` keeps every
        completion reservation.
      - A west credit needs room in every engine's header queue and partial FIFO, the former's queue, the completion
-       queue and the delay line. Queues are 16 deep.
+       queue and the delay line. The header queues are 16 deep, and the partial FIFOs and the former's queue 32.
      - ``+test=backpressure``
    * - R5
      - serious
@@ -208,3 +208,72 @@ A second look at the revised plan worked six more cases through it. Each was fix
        beats for it would spend an east credit and send a write with no byte enabled.
      - The host beat count is H = ceil((offset mod 64 + length) / 64).
      - ``+test=misaligned``
+
+Review of the repairs
+---------------------
+
+Four faults were found at the ports and in the constraints after release 1.1: an idle context's open waited
+behind an open that waited for a partial, completions held behind ``cq_ready`` stuck once 128 fragments had passed
+them, fragments of one to four beats missed one beat a cycle with a sender that answers within 8 cycles, and the
+reset pins had no hold check in the scan modes. Their repairs (run record repair-1) change the engine's open
+path, the completion release, three queue depths and the reset pin constraints, so they were reviewed in the same
+way, from the requirements and the revised specification, with the RTL and the bench at hand. The review worked
+deadlock chains, the result FIFO's count at both slot phases, a slot replaced in the cycle it is written, a core
+reset with opens in slots, every resized counter, and 100 randomized bench runs at 2 to 6 engines, and found no
+functional fault. Their findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 34 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - moderate
+     - The pipeline model still has one open, posted only when none waits, and lets headers of the waiting open's
+       context issue, while the RTL has five slots, replacement and holds those headers back. The deadlock
+       questions of the new open path were checked by simulation alone.
+     - The pipeline model has the slots, the replacement, the pick order and the hold-back, and checks that an
+       open whose context holds no entry goes within two read slots, that an open waits only behind one that can
+       go, and that a context ends with its last open's generation. Each new check fails on a seeded fault.
+     - pipeline model
+   * - P2
+     - minor
+     - The partial FIFOs and outcome FIFOs are 32 deep, but in the randomized runs the partial FIFO held at most
+       16 and the outcome FIFO 3, and an assertion still bounded the unretired count by 16.
+     - No change in depth. The tighter bound rests on an argument about the checksum latency that is not proven,
+       while 32 places follow from the credit rule's own count. The assertion now states that count's bound, 32.
+     - assertion in every bench run
+   * - P3
+     - minor
+     - The layout constraints drop the setup check of the reset pins, so the flow no longer sees the functional
+       bound on their paths to the synchronizers.
+     - No change. The flow's final stage and sign-off time the functional constraints, where the bound stands,
+       and the path from each pin to its synchronizer is short.
+     - ``func`` mode of sign-off, flow's final stage
+   * - P4
+     - minor
+     - Holding the reset pins high through every capture leaves the reset mux and the reset gates of the flops
+       untested.
+     - Only at-speed capture holds them. A capture at the shift clock may move them, and the shift mode times
+       those paths. The integration notes say so.
+     - ``shift`` mode of sign-off
+   * - P5
+     - minor
+     - No bench run puts more than two open slots in use at once, so the crossing's stall with five full slots, slots
+       3 to 5 and the pick beyond the second slot are never exercised. The bench also counts the open delay from the
+       fall of ``reg_ack``, not from its rise.
+     - No change. Five full slots need four contexts of one engine waiting for partials at once, which the west's
+       single stream and the register port's rate rule out (testbench notes, section Surviving mutants). The
+       testbench is locked, so its open delay count stays.
+     - mutant survivor listed in the testbench notes
+   * - P6
+     - minor
+     - The documents promised one beat a cycle for every length where a misaligned fragment needs an extra host
+       beat, dated the result FIFO report from the result instead of the issue, gave two cycles for a free slot
+       where the worst case is three, and kept the old queue depth in finding R4.
+     - Corrected in the interface, the specification and R4.
+     - review of the documents

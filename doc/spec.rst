@@ -127,8 +127,9 @@ An open never needs to test for fragments in flight, because every fragment betw
 of it. The engine holds back every header of a context that has an open in a slot, so the entry is freed once
 the partials already merged are folded, and the fragments that arrive meanwhile are judged by the new context. A
 header held back also holds the headers behind it in the header queue, for the few cycles until the partial
-arrives. Only contexts that hold an entry can wait, so at most four slots wait, and a slot that can go is free
-again within three cycles. An open of a context that already has a slot replaces that slot's open, which
+arrives. Only contexts that hold an entry can wait, so at most four slots wait. The lowest slot that can go is
+picked in the next read slot and written in the write slot after it, so it is free again within three cycles,
+and a second slot that could go at the same time within five. An open of a context that already has a slot replaces that slot's open, which
 therefore never takes effect, so an open of another context always finds a free slot within three cycles. Opens
 therefore never wait behind one another in the register port's crossing.
 
@@ -861,15 +862,18 @@ Protocol models
 ---------------
 
 The context protocol and the engine pipeline were model-checked with Murphi before the engine RTL was final.
-``model/murphi/run.sh`` builds both models and runs three checks, each well under the five-minute limit. Each
-model was also seen to fail on seeded faults.
+``model/murphi/run.sh`` builds both models and runs three checks, each under the five-minute limit. Each model
+was also seen to fail on seeded faults. The times are those of the run on the open slots (run record repair-1),
+on a machine loaded by other jobs, where the unchanged message model took 120 s against 80 s before.
 
 ================================  ============================================  ===========  =====
 Check                             Size                                          States       Time
 ================================  ============================================  ===========  =====
-message protocol                  one context, 3 units, 3 fragments, 2 opens    7.7 million  80 s
-engine pipeline                   2 contexts, 2 entries, 3 headers, 1 reopen    6.0 million  75 s
-engine pipeline, one entry        2 contexts, 1 entry, 3 headers, 1 reopen      4.4 million  50 s
+message protocol                  one context, 3 units, 3 fragments, 2 opens    7.7 million  120 s
+engine pipeline                   2 contexts, 2 entries, 3 open slots,          9.1 million  237 s
+                                  3 headers, 2 opens
+engine pipeline, one entry        2 contexts, 1 entry, 2 open slots, 3          7.4 million  167 s
+                                  headers, 2 opens
 ================================  ============================================  ===========  =====
 
 **Message model.** One context takes fragments of any interval (zero length, past the end, overlapping and
@@ -885,14 +889,23 @@ is scaled to one interval for three units so that both the ninth-interval and th
 reachable.
 
 **Pipeline model.** One engine runs cycle by cycle with its header queue, partial FIFO, read and write slots,
-stages 1 and 2, the write-back buffer with forwarding, folds, the completion decision and an open. The
-metadata and a reference copy, updated atomically in program order, are compared at every state. It checks data
-(stage 2 works on the current entry, stage 1's list still holds in stage 2, the architecture matches the
-reference), ownership (one entry per context, a pending partial keeps its entry), order (results in header order)
-and deadlock (a watch counter fails the run when the engine has work it could finish alone and takes no step for
-three cycles). It leaves out addresses and the former, the real interval list (two units and one interval), the
-ninth interval and nine holes, zero-length fragments, queue depths (the sender is bounded instead), the completion
-buffer's back-pressure, and the reset sweep. The contexts start open.
+stages 1 and 2, the write-back buffer with forwarding, folds, the completion decision and the open slots (one per
+entry and one more), into which the host posts opens of either context whenever a slot is free. The metadata and
+a reference copy, updated atomically in program order, are compared at every state. It checks data (stage 2 works
+on the current entry, stage 1's list still holds in stage 2, the architecture matches the reference), ownership
+(one entry per context, a pending partial keeps its entry, no open is written while its context holds an entry),
+order (results in header order, no header read ahead of an open it arrived behind), the open path (an open whose
+context holds no entry is picked within two read slots whatever the other slots hold, an open waits only behind
+one that can go, a context ends with the generation of its last open) and deadlock (a watch counter fails the run
+when the engine has work it could finish alone and takes no step for three cycles). It leaves out addresses and
+the former, the real interval list (two units and one interval), the ninth interval and nine holes, zero-length
+fragments and zero-length opens, queue depths (the sender is bounded instead), the completion buffer's and the
+result FIFO's back-pressure, the register crossing and its open rate, and the reset sweep. The contexts start
+open. The model's stage 1 runs one cycle later than the RTL's, so stage 2 never allocates in the read slot in
+which an open is picked; the RTL's rule that an entry being allocated in stage 2 blocks the open covers that case
+by reading. With the fixed pick order, a context reopened every two cycles in a lower slot could keep another
+open waiting; the register port's rate of one open in 56 core cycles or more rules that out, and the model keeps
+two opens to stay inside it.
 
 **What the models found.** The plan's first rule for freeing an entry, which also waited for queued headers of
 its context, deadlocks with one entry and the pattern A B A, which is A B C D E A B C D at four entries. The rule
