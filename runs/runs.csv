@@ -81,3 +81,8 @@ signoff-14,22f8126,sign-off,,,,,,,,whole run from a clean clone of 22f8126 with 
 signoff-15,a43c4c3,sign-off,17.8,0,9.9,,0,126126,19041,whole run from a clean clone of a43c4c3 with --record: SIGNOFF OPEN on the one pending release 1.2 goal (clock power 15.55 mW); power 72.30 mW; cell area 19041 um2; clock skew 66.5 ps; IR 1.299%; ECO 3 rounds; every own check passes (macro lead +25.5 ps); recovery report 53079 added cells 4161 um2 21.04 mW; make release on the same build SIGNOFF FAIL on clock power alone (27 passed; record equal); make handoff passes
 closure-12c,3475d6b,final,11.7,0,10.2,,,126126,,development build: the ECO stage times a fourth round's result and stops on a miss; HEAD's ECO and final DEF equal signoff-15's; closure-12a's variant stops at its fifth reading with 6 slew violations (seen to fail)
 closure-12d,76fe1bb,final,11.7,0,10.2,,,126126,,development build: a root net's split keeps the root buffer and its copy beside the clock port; HEAD's tree and final DEF equal signoff-15's; forced split at a 0 ps aim on signoff-15's tree database keeps the reg_clk root at 38.6 um where the old pass moved it to 47.7 um
+repair-1a,0481ec6,cts,-48.3,-1048.7,4.5,,,130907,,development build of the repaired RTL with the reset pins timed as scan inputs at speed in capture and the layout: rst_n through the reset tree fails by up to 48.3 ps; stopped in the route stage
+repair-1b,c55e648,eco,15.4,0,11.3,,,,,development build: capture holds the reset pins at 1 and the layout keeps their hold check; route +12.5/+7.6 ps; the ECO stage stopped at its fifth reading on two leaf buffer inputs at 54.5 and 53.5 ps behind engine 3's stage-1 ICGx8DC (estimated 39.8 ps at the tree stage)
+repair-1c,00debda,eco,15.5,0,11.8,,,,,development build: BUFx24 behind ICGx8DC from 39 ps (nine gate nets); route +21.4/+7.1 ps; the ECO stage stopped at its fifth reading on one data net that the fourth round's reroute left at 95.1 ps (70.5 um of wire between pins 15.6 um apart)
+repair-1d,,eco,,,,,17,,,development build: detour bound twice the span plus 30 um for every net (65 and 17 nets routed again in rounds 1 and 2); the router left 17 violations and extraction refused the open nets; dropped
+repair-1e,d0b3d34,final,15.5,0,11.8,,0,135469,,development build: the looser detour bound only with a load over 76 ps and once more after the fifth reading (one net); ECO 0 slew violations; own checks pass but clock_tree (47.3 ps at one clock pin against the 45 ps release 1.2 target) and check_floorplan (starting utilization 65.5% and placed 76.4% against 60.5 to 63.5% and 75%); final DEF equal to signoff-16's
