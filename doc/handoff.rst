@@ -11,30 +11,51 @@ grid, resets and budgets, and this note gives the figures behind them.
 Status
 ------
 
-**The block is signed off** (release 1.1). Every figure here comes from the release run signoff-10 (``make
-release``, which runs ``signoff run signoff/rre.toml --release``) or from the project's own checks (``make
-checks``), both on the build that this run made from a clean checkout of commit 8f67423 with an empty build
-folder, on the layout of commit 775be3d (the flow's inputs are unchanged from that commit to the run's checkout).
-The whole run signoff-9, from a clean checkout of commit 3a34597, had built the same layout, ended in SIGNOFF PASS
-and recorded its figures in ``runs/signoff.csv``. signoff-10 built the layout again on another machine and judged
-it under the release bars; its record check found the 21 recorded figures equal:
+**The repaired block is not signed off.** Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off
+release, but its RTL carries the four faults of run record repair-1: an idle context's open can wait behind an
+open that waits for a partial, a completion held behind ``cq_ready`` sticks once 128 fragments pass it, fragments
+of one to four beats run below one beat a cycle, and the reset pins have no hold check in the scan modes. The top
+should therefore take the views of the repaired layout described here, not release 1.1's.
+
+Every figure in this note comes from run signoff-16 unless it is marked as release 1.1's. signoff-16 is a whole
+sign-off run of the repaired RTL, made from a clean clone of commit d6896eb with an empty build folder by ``make
+signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record``. Its summary reads:
 
 .. code-block:: text
 
    signoff 1.6d: rre (block, asap7)
-   PASS  electrical   19 of 19 items passed, 897 s
-   PASS  slack        54 of 54 items passed, 904 s
-   PASS  clocks       24 of 24 items passed, 4472 s
-   PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF PASS rre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   ERROR rtl          0 of 1 items passed, 208 s
+   PASS  electrical   19 of 19 items passed, 2224 s
+   PASS  slack        54 of 54 items passed, 2248 s
+   PASS  ir           2 of 2 items passed, 2620 s
+   PASS  clocks       24 of 24 items passed, 6573 s
+   FAIL  sdc          32 of 33 items passed, 6575 s
+           fail input_delay/shift: rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 3] ns against ...)
+   FAIL  goals        7 of 9 items passed, 0 s
+           fail cell_area_um2: 21120 (at most 19500)
+           fail clock_power_mw: 14.131 (at most 13.92) [open: ...]
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rre (not signed off): 25 passed; failed: rtl, sdc, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The views that go with this note were built by ``make handoff`` on the same build, and every read-back check
-passed.
+The run reads FAIL, not OPEN, because only clock power stood in ``signoff/pending`` when it ran. Four items
+failed:
 
-The layout that the flow builds at HEAD (commit a43c4c3, run signoff-15) is not a release: its whole run met every
-limit of the specification and every release 1.2 goal but clock power, and ended in SIGNOFF OPEN on that one
-(README, section Layout at HEAD). It is the layout of run signoff-13 (commit 48840d8) with seven macro clock
-buffers on SLVT cells of the same footprint. Only its scan enable figures are given here. Hand the top release 1.1's views.
+- The rtl check, which compares the RTL with the synthesized netlist, could not run. Its reader took the open-slot
+  fields of each engine, unpacked arrays written from five gated clocks, for memories with five write clocks,
+  which it cannot map (``$mem_v2``), and its second reader stops at the first concurrent assertion, on line 152
+  of ``rtl/rre_ingress.sv``. Commit 2c6b21b declares those fields as packed arrays (run record signoff-16).
+- The sdc check failed on ``rst_n`` in shift. The shift SDC times that pin as a scan input (0 to 3 ns), and the
+  specification's limits give it no input budget. The item is now listed in ``signoff/pending``.
+- Cell area, a release 1.2 goal, is 21,120 um2 against 19,500 um2, because the repaired RTL is larger (29,147
+  registers against 25,458 before the repairs). It is now listed in ``signoff/pending``.
+- Clock power, a release 1.2 goal, is 14.131 mW against 13.92 mW, the open item of ``signoff/pending`` (the tree
+  builder's trunk, run records closure-9 and closure-10).
+
+Every other check passed, among them slack, transition, clocks, IR drop, DRC and LVS, and so did the other seven
+goals. ``make signoff`` stopped at the failed sign-off command, so the project's own checks and the recovery
+report were run afterwards on the same build with ``make -k checks recovery_report`` (run record signoff-16).
+``make handoff`` has not been run on this layout, so its views are not built yet, and the layout of HEAD, with the
+packed slot fields, has not been judged by a whole run.
 
 Aged slack
 ----------
@@ -45,165 +66,161 @@ Slack is in ns as the check writes it.
 =======  =====================  =====================  ==================
 Mode     Setup WNS, SS aged     Setup TNS, SS aged     Hold WNS, FF
 =======  =====================  =====================  ==================
-func     0.006773               0                      0.007738
-shift    0.081886               0                      0.007738
-capture  0.006773               0                      0.007738
+func     0.022543               0                      0.011312
+shift    0.131577               0                      0.011312
+capture  0.022543               0                      0.011312
 =======  =====================  =====================  ==================
 
-Hold at SS aged is 0.016969 ns in every mode. The worst setup path of func and capture runs inside engine 1,
-from its stage-2 target register to the address of its result, both behind clock gates, and its launch clock
-passes the two repeater pairs that the ECO stage put on the level-1 trunk net (run record signoff-9):
+Hold at SS aged is 0.014758 ns in every mode. The worst setup path of func and capture runs inside engine 3, from
+its write-back pick register to the write data of its metadata macro, so it rests on the macro's typical-only
+view and is an estimate:
 
 .. code-block:: text
 
-   Startpoint: g_engine[1].u_engine.stage2_target[2]$_DFF_P_
-   Endpoint: g_engine[1].u_engine.result_address[16]$_DFF_P_
-                                           1.0955   data required time
-                                          -1.0888   data arrival time
-                                           0.0068   slack (MET)
+   Startpoint: g_engine[3].u_engine.writeback_pick[2]$_DFF_P_
+   Endpoint: g_engine[3].u_engine.u_meta.u_macro
+                                           0.9268   data required time
+                                          -0.9042   data arrival time
+                                           0.0225   slack (MET)
 
-In shift the worst is ``rst_n`` into ``u_write_former.g_result[0].read_select[12]``, which is timed by its
-``set_max_delay`` of 0.714 ns (slack 0.0819). The worst hold path at FF is the same in every mode, a scan step
-between two interval-list bits of one entry of engine 2:
+In shift the worst is the register port's counter select into ``u_reg_port.read_hold[0]``, a crossing from
+``reg_clk`` that is timed by its ``set_max_delay`` of 0.714 ns (slack 0.1316). The worst hold path at FF is the
+same in every mode, a scan step between two data registers of the ingress stage:
 
 .. code-block:: text
 
-   Startpoint: g_engine[2].u_engine.g_entry[1].u_entry.list[47]$_DFF_P_
-   Endpoint: g_engine[2].u_engine.g_entry[1].u_entry.list[51]$_DFF_P_
-                                           0.2309   data required time
-                                          -0.2386   data arrival time
-                                           0.0077   slack (MET)
+   Startpoint: u_ingress.data_q[426]$_DFF_P_
+   Endpoint: u_ingress.data_q[361]$_DFF_P_
+                                           0.2129   data required time
+                                          -0.2242   data arrival time
+                                           0.0113   slack (MET)
 
-The flow's final stage, which times the functional SDC alone, reported setup WNS -0.0 ps (TNS -0.0 ps) and hold
-WNS 8.0 ps (TNS 0.0 ps): it reads setup 6.8 ps worse than sign-off, within the margin that its ECO stage states.
+The flow's final stage, which times the functional SDC alone, reported setup WNS 15.5 ps (TNS 0.0 ps) and hold
+WNS 11.8 ps (TNS 0.0 ps). It reads the same worst setup path 7.0 ps worse than sign-off. Its ECO stage allows
+for a reading from 6 ps worse to 5 ps better than sign-off's, as earlier runs found, so this one lies 1 ps outside
+that spread, on the safe side.
 
 Transition
 ----------
 
 The limits are 80 ps on data and 50 ps on clock pins. Sign-off's electrical check names the pin with the least
-margin at each corner, and its clock check reads clock pins at TT only, so the clock transition at SS aged comes
-from the project's clock tree check.
+margin at each corner, and its clock check reads clock pins at TT only. The project's clock tree check reads
+clock and data pins at SS aged on the final parasitics. The flow's final stage reads its own worst over the loaded
+corners, on the ECO stage's parasitics.
 
-==============  ======================  ==========================================================================  ==========  ===========
-Figure          Source                  Worst pin                                                                   Transition  Pins over
-==============  ======================  ==========================================================================  ==========  ===========
-data, SS aged   signoff-10, electrical  ``load_slew102923/Y``                                                       0.06989 ns  0
-data, SS aged   own clock tree check    ``load_slew102923/Y``                                                       72.1 ps     0 of 448466
-clock, SS aged  own clock tree check    ``clknet_1_0_0_clk_low_repeater103225/A``                                   47.8 ps     0 of 29224
-clock, TT       signoff-10, clocks      ``g_engine[1].u_engine.g_entry[1].u_entry.expected_length[2]$_DFF_P_/CLK``  27.164 ps   0 of 25458
-data, FF        signoff-10, electrical  ``clkbuf_leaf_4__027710_/A``                                                0.04321 ns  0
-==============  ======================  ==========================================================================  ==========  ===========
+==============  ======================  ===================================================================  ==========  ===========
+Figure          Source                  Worst pin                                                            Transition  Pins over
+==============  ======================  ===================================================================  ==========  ===========
+data, SS aged   signoff-16, electrical  ``rebuffer45018/A``                                                  0.07646 ns  0
+clock, SS aged  clock_tree              ``g_engine[3].u_engine.u_stage1_gate.u_icg/CLK``                     47.3 ps     0 of 29147
+clock, SS aged  flow, final stage       ``g_engine[2].u_engine.g_entry[2].u_entry.list[48]$_DFF_P_/CLK``     38.8 ps     not counted
+clock, TT       signoff-16, clocks      ``u_ingress.header_offset_q[9]$_DFF_P_/CLK``                         31.106 ps   0 of 29147
+data, FF        signoff-16, electrical  ``load_slew91401/A``                                                 0.05337 ns  0
+==============  ======================  ===================================================================  ==========  ===========
 
-The own check found 724 data pins with no transition (the first ``_132519_/L``), which it does not count. The
-worst clock pin at SS aged is the input of the second repeater that the ECO stage put on the level-1 trunk net
-``clknet_1_0_0_clk``; it stands 2.2 ps under the limit.
+The worst data pin at SS aged stands 3.5 ps under the limit. The ECO stage's last reading found no clock net
+over its own bar of 43 ps, but the clock tree check finds the clock input of engine 3's stage-1 gate at 47.3 ps,
+over release 1.2's 45 ps target though under the 50 ps limit. That pin is the one load of a BUFx24 71 um away, a
+trunk net that the tree stage estimated under its 37 ps aim and that the ECO stage may not split.
 
 Clock layers
 ------------
 
-The project's clock layer check measured the routed wire of every clock net by layer, in um, without vias. Trunk
-nets run from the root to the last buffer level and leaf nets below it. M1, M8 and M9 carry no clock wire.
-
-=========  =====  ======  ======  ======  ========  ========  ========  ========  ========
-Clock      Class  Nets    M2      M3      M4        M5        M6        M7        Total
-=========  =====  ======  ======  ======  ========  ========  ========  ========  ========
-core_clk   trunk  865     41.4    40.0    66.4      36.9      12728.7   19244.2   32157.5
-core_clk   leaf   2761    359.0   201.4   16952.2   23885.7   0.0       0.0       41398.2
-reg_clk    trunk  53      1.8     1.7     2.6       1.5       166.7     401.1     575.5
-reg_clk    leaf   59      9.0     5.4     336.1     339.0     0.0       0.0       689.5
-=========  =====  ======  ======  ======  ========  ========  ========  ========  ========
+The project's clock layer check measures the routed wire of every clock net by layer, with trunk nets from the
+root to the last buffer level and leaf nets below it. On the build of signoff-16 it passed:
 
 .. code-block:: text
 
-   clock_layers: PASS 918 trunk nets, 32733 um, 0 with 0.0 um routed off M6/M7 beyond pin access;
-                 2820 leaf nets, 42088 um, 0 with 0.0 um on M6 and above
+   clock_layers: PASS 823 trunk nets, 32350 um, 0 with 0.0 um routed off M6/M7 beyond pin access; 2404 leaf
+     nets, 56967 um, 0 with 0.0 um on M6 and above
 
-The 192.4 um of trunk wire below M6 lies within 1 um of the cells that it connects, and is counted as pin access.
+The ECO stage routed nets again after that (17,654 in its first round), so these lines do not show where the
+trunk wire ended up. On release 1.1's layout the check passed with 918 trunk nets and no wire off M6/M7 beyond
+pin access (run signoff-10). It must be run on this layout before hand-over.
 
 Clock arrival and port registers
 --------------------------------
 
-The project's clock tree check gives the insertion delay of each clock as the late arrival at its clock pins, in
-ps, on the final parasitics:
+Sign-off's timing gives the clock arrival at every register clock pin, in ps, on its own parasitics:
 
 =========  ======================  ================  ================
 Clock      Clock pins              SS aged           FF
 =========  ======================  ================  ================
-core_clk   24,845 registers        393.1 to 495.4    221.3 to 296.2
-core_clk   21 macros               302.0 to 457.0    182.5 to 260.1
-reg_clk    613 registers           181.9 to 185.0    101.0 to 106.6
+core_clk   28,534 registers        332.6 to 387.9    196.6 to 245.4
+reg_clk    613 registers           171.1 to 174.5    99.5 to 103.6
 =========  ======================  ================  ================
 
-The three macros of engine 1 are not clocked ahead of the registers as the others are: the tree stage found no
-tap within 40 um that gave them the 40 ps lead, and on its estimates at FF put the two list macros 27.9 and 16.9
-ps after the registers' mean and the metadata macro 7.4 ps ahead of it (the others are 22 to 46 ps ahead). Hold
-repair covers their inputs, and sign-off's hold passes.
+The spread of ``core_clk`` at SS aged, 55.3 ps, is the clock skew of the goals check (at most 69.7 ps). The 21
+macros are clocked ahead of the registers, because their inputs need more hold than a flop gives. The tree stage
+put every macro clock pin 27.1 to 46.6 ps ahead of the registers' mean at FF on its estimates, the three macros of
+engine 1 included, and the final stage gave the eight pins that led by less than 30 ps on the ECO stage's
+parasitics (delay-line macros 1, 4 and 7 and the valid macro, 26.2 to 29.7 ps) SLVT buffers of the same
+footprint. After that swap the project's clock tree check finds the smallest lead +27.6 ps, at the write clock of
+delay-line macro 4, and no pin of the 30 under its 25 ps bar. It finds the ``core_clk`` insertion spread at SS
+aged 62.1 ps (target 78 ps), every port register inside the window at SS and FF, and no trunk net or cell
+changed since the tree stage.
 
 The port budgets of every mode count from the clock arrival at a reference register, the one whose arrival is
-nearest the mean over the registers of its clock. signoff-10 found these, the same in every mode:
+nearest the mean over the registers of its clock. signoff-16 found these, the same in every mode:
 
-========  =======  ================================================================  ===========
-Clock     Corner   Reference clock pin                                               Arrival, ns
-========  =======  ================================================================  ===========
-core_clk  SS aged  ``u_ingress.data_q[188]$_DFF_P_/CLK``                             0.374640
-reg_clk   SS aged  ``u_reg_port.u_open_fifo.g_entry[1].entry[53]$_DFF_P_/CLK``       0.166159
-core_clk  FF       ``g_engine[0].u_engine.g_entry[2].u_entry.list[26]$_DFF_P_/CLK``  0.225164
-reg_clk   FF       ``u_reg_port.u_open_fifo.g_entry[3].entry[84]$_DFF_P_/CLK``       0.097734
-========  =======  ================================================================  ===========
+========  =======  =================================================================  ===========
+Clock     Corner   Reference clock pin                                                Arrival, ns
+========  =======  =================================================================  ===========
+core_clk  SS aged  ``g_engine[3].u_engine.g_entry[2].u_entry.list[124]$_DFF_P_/CLK``  0.350907
+reg_clk   SS aged  ``u_reg_port.u_open_fifo.g_entry[0].entry[26]$_DFF_P_/CLK``        0.172683
+core_clk  FF       ``u_write_former.g_result[0].g_entry[10].word[56]$_DFF_P_/CLK``    0.212452
+reg_clk   FF       ``u_reg_port.u_open_fifo.g_entry[1].entry[73]$_DFF_P_/CLK``        0.102130
+========  =======  =================================================================  ===========
 
-The SDC views name other reference registers, which the layout session picks at the slow corner
-(``u_checksum.stage1_sum[176]`` and ``u_reg_port.u_open_fifo.g_entry[2].entry[96]``).
-The project's clock tree check reads each within 0.4 ps of sign-off's register at SS aged (413.87 against 413.88
-ps on ``core_clk``, 183.23 against 182.83 ps on ``reg_clk``).
+The SDC views name the reference registers that the layout session picks at the slow corner. The views of this
+layout are not built, so those names have not been read yet.
 
 Sign-off holds every register on a port path within 5% of the period of the mean, 35.7 ps on ``core_clk``
 and 250 ps on ``reg_clk``. Its worst register in each case:
 
-========  =======  =================================================================  ===========  ========  =================  =========
-Clock     Corner   Worst port register                                                Arrival, ns  Mean, ns  From the mean, ns  Over
-========  =======  =================================================================  ===========  ========  =================  =========
-core_clk  SS aged  ``u_write_former.hw_data[287]``                                    0.3638       0.3746    0.010845           0 of 1374
-core_clk  FF       ``g_engine[3].u_engine.u_completion_buffer.next_read_pointer[0]``  0.2106       0.2252    0.01458            0 of 1374
-reg_clk   SS aged  ``u_reg_port.reg_rdata[31]``                                       0.1678       0.1662    0.0016798          0 of 83
-reg_clk   FF       ``u_reg_port.address[7]``                                          0.09462      0.09773   0.0031095          0 of 83
-========  =======  =================================================================  ===========  ========  =================  =========
+========  =======  ========================================  ===========  ========  =================  =========
+Clock     Corner   Worst port register                       Arrival, ns  Mean, ns  From the mean, ns  Over
+========  =======  ========================================  ===========  ========  =================  =========
+core_clk  SS aged  ``u_completion_queue.output_fields[45]``  0.3327       0.3509    0.018192           0 of 1369
+core_clk  FF       ``u_write_former.hw_byte_en[41]``         0.1973       0.2125    0.015116           0 of 1369
+reg_clk   SS aged  ``u_reg_port.reg_rdata[15]``              0.1744       0.1727    0.0017353          0 of 83
+reg_clk   FF       ``u_reg_port.address[7]``                 0.09947      0.1021    0.0026541          0 of 83
+========  =======  ========================================  ===========  ========  =================  =========
 
-The worst register is clocked early, not late. Every scan chain begins and ends on an ungated flop, which the
-tree stage hangs on a port leaf with the other port registers (1,374 registers on 95 port leaves). The
-project's clock tree check groups the port registers of ``core_clk`` by the side of their port and reads them
-between 12.6 ps before and 4.1 ps after its own mean at SS aged (west 627, east 693, north 62), and between 16.4
-ps before and 7.0 ps after it at FF. Its mean arrival of the registers of ``core_clk`` at SS aged, 413.8 ps, runs
-39 ps later than sign-off's, 0.3746 ns.
+The worst register of ``core_clk`` is clocked early, not late. Every scan chain begins and ends on an ungated
+flop, which the tree stage hangs on a port leaf with the other port registers (1,369 registers on 96 port
+leaves, the same 1,369 that sign-off counts). In the shift mode ``scan_en`` reaches every scan flop, so there
+sign-off counts all 28,534 registers of ``core_clk`` as port registers, against 5% of the 10 ns shift clock. The
+worst of them stands 0.036989 ns from the mean at SS aged.
 
 The input and output budgets count from the reference arrival, not from the edge at ``clk``. The top must
 therefore clock the parser's output registers and the write engine's interface registers at that arrival,
-0.374640 ns after the edge at ``clk`` at SS aged and 0.225164 ns at FF. A parser clocked earlier launches its data
+0.350907 ns after the edge at ``clk`` at SS aged and 0.212452 ns at FF. A parser clocked earlier launches its data
 early, which costs hold at the block's input registers, whose minimum input delay is 0. A write engine clocked
 earlier loses the same time from the 360 ps that the output budget leaves it. ``reg_clk`` needs the same care for
-the register port, at 0.166159 and 0.097734 ns. Note that the read-back check of the views finds 441.4 ps of clock
-insertion from ``clk`` to the ``in_credit`` register in the slow Liberty view and 282.2 ps in the fast one, about
-67 ps and 57 ps more than these arrivals. Those figures lie within 0.5 ps of the latest register arrival in the
-own clock tree check (495.4 ps at SS aged and 296.2 ps at FF) divided by its cell derate (1.1235 and 1.05), so the
-Liberty clock tree arcs follow the block's latest register, not its port registers. A tree balanced against the Liberty
-insertion would clock the top's registers late by that much, so the top should balance to the arrivals above.
+the register port, at 0.172683 and 0.102130 ns. Note that the Liberty views carry a longer clock insertion. On
+release 1.1's views the read-back check found 441.4 ps from ``clk`` to the ``in_credit`` register in the slow
+view and 282.2 ps in the fast one, about 67 ps and 57 ps more than that release's reference arrivals, because the
+Liberty clock tree arcs follow the block's latest register, not its port registers. A tree balanced against the
+Liberty insertion would clock the top's registers late by that much, so the top should balance to the arrivals
+above. The Liberty views of this layout have not been built or read back.
 
 IR drop and power
 -----------------
 
-signoff-10 ran static IR drop at the power of the workload, with ideal supplies at the bump points of
+signoff-16 ran static IR drop at the power of the workload, with ideal supplies at the bump points of
 ``signoff/rre.power.toml``:
 
 =====  ===========  =====  =========================================================================
 Rail   Drop         mV     Worst instance
 =====  ===========  =====  =========================================================================
-VDD    1.3341%      9.34   ``hold91802`` at (251.613, 95.85) um
-VSS    2.1866%      15.3   ``u_delay_line.g_data[1].u_sram.u_macro_rclk_buffer`` at (107.514, 117.18) um
+VDD    1.2039%      8.43   ``_101190_`` at (251.397, 98.55) um
+VSS    1.2581%      8.81   ``clkbuf_leaf_34_clk`` at (107.406, 109.08) um
 =====  ===========  =====  =========================================================================
 
-The worst VSS point is the left end of a row segment on the east side of delay-line macro 1, where that macro's
-read-clock buffer (BUFx16f) and the root buffer of a gated subtree (BUFx24) stand side by side at the end of the
-rail; the drop falls to 12.6 mV within 2 um along it (run record signoff-9). It leaves 0.31% of the supply below
-the limit.
+The worst VSS point is again the left end of a row segment on the east side of delay-line macro 1, now at a leaf
+clock buffer (BUFx12f). The worst VDD point is the east end of a row at the block's east edge, beside another
+leaf clock buffer. Both rails stay more than 1.2% of the supply below the limit.
 
 We assume the top's bumps land on the block's own M9: 20 pads per rail, 16 um wide on a 50 um pitch, centred on
 the block, with the VSS pads offset by half a pitch in both directions. Each pad becomes points every 2 um along
@@ -211,39 +228,37 @@ the M9 straps of its rail beneath it (544 points on VDD and 512 on VSS). The top
 this pattern, and the analysis must then run again.
 
 The specification's limit of 2.5% per rail then covers the block's whole on-die drop. If the top feeds the block
-through a grid of its own, the two drops add, and the top must leave the block at least the drop that signoff-10
-measured, 1.3341% on VDD and 2.1866% on VSS. The top's own grid may then drop at most 1.1659% on VDD and 0.3134%
+through a grid of its own, the two drops add, and the top must leave the block at least the drop that signoff-16
+measured, 1.2039% on VDD and 1.2581% on VSS. The top's own grid may then drop at most 1.2961% on VDD and 1.2419%
 on VSS up to the block's straps.
 
-The power at the workload is 73.17 mW (``test=workload``, mode func, corner TT, over 9,682.911 ns). The macros
-take 33.185 mW of it, the clock network 13.912 mW, the registers 13.159 mW and the logic 12.909 mW. Leakage is
-0.375 mW of the total.
+The power at the workload is 71.47 mW (``test=workload``, mode func, corner TT, over 9,682.911 ns). The macros
+take 32.912 mW of it, the clock network 14.131 mW, the registers 12.939 mW and the logic 11.490 mW. Leakage is
+0.308 mW of the total.
 
 Scan
 ----
 
 The block has 32 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. The place stage of the flow that built
-signoff-10 put 24,845 scan flops on ``core_clk``, shared by chains 0 to 30 (17 chains of 801 flops and 14 of 802;
-two chains over the engines' entry registers, which are all gated, take their ungated ends from the strips beside
-them and give those strips a flop back), and 613 on ``reg_clk``, all on chain 31. Every chain begins and ends on
-an ungated flop. The project's floorplan and scan check passes on this layout (114 checks, run by ``make checks`` on
-the build of signoff-10, and by hand on that of signoff-9). Every scan flop has only an inverted output, so a
-chain of N flops passes its input inverted when N is odd (the chains of 801 and 613 flops). The project's scan
-shift check shifted every chain in simulation:
-
-.. code-block:: text
-
-   scan_shift: PASS 32 of 32 chains shift (25458 scan flops, chains of 613 to 802, 866 shift cycles, simulation 2 s)
+signoff-16 put 28,534 scan flops on ``core_clk``, shared by chains 0 to 30, and 613 on ``reg_clk``, all on chain
+31. Every chain begins and ends on an ungated flop, and this time no chain had to take its ends from another
+strip. Traced along the SI pins of the final netlist, chains 0 to 30 hold 920 flops (17 chains, chain 0 among
+them) or 921 (14 chains). Every scan flop has only an inverted output, so a chain of N flops passes its input
+inverted when N is odd (the chains of 921 and 613 flops). Repair put an even number of inverters into every
+chain, so they do not change this. The project's scan shift check shifted all 32 chains of the final netlist
+(29,147 scan flops, 985 shift cycles). Its floorplan and scan check passed every chain, pin and layer item and
+failed its two utilization items: 65.5% at the start against a band of 60.5 to 63.5% set for the first synthesis,
+and 76.4% placed against its 75% cap, because the repairs' registers went into the outline fixed at RTL freeze.
 
 =========  =============  ===========  ======================================
 Mode       ``scan_mode``  ``scan_en``  Clocks
 =========  =============  ===========  ======================================
 func       0              0            ``core_clk`` 714 ps, ``reg_clk`` 5 ns
-shift      1              1            both 10 ns
+shift      1              free         both 10 ns
 capture    1              0            ``core_clk`` 714 ps, ``reg_clk`` 5 ns
 =========  =============  ===========  ======================================
 
-These are release 1.1's modes. From commit d81ca91 on, ``scan_en`` is free in the shift mode (next section).
+Release 1.1's shift mode held ``scan_en`` at 1. From commit d81ca91 on it is free there (next section).
 
 Scan enable
 -----------
@@ -251,72 +266,57 @@ Scan enable
 ``scan_en`` is timed in the shift mode, at the 10 ns shift clock, because the tester switches it between the
 last shift pulse and the capture pulse at that clock. The func and capture modes hold it at 0. Its budget is the
 specification's share for scan ports, 30% of the clock that times it, an input delay of 0 to 3.0 ns from the mean
-arrival of ``core_clk``. The path runs from the port through its buffer tree to the SE pins of the 25,458 scan
-flops and the 442 clock gates. The layout constraints time its hold at the functional period,
-so that the flow repairs it, and drop its setup there.
+arrival of ``core_clk``. The path runs from the port through three delay cells and a tree of 2,315 buffers on four
+levels, built by location after placement, to the SE pins of the 29,147 scan flops and the 602 clock gates. The
+layout constraints time its hold at the functional period, so that the flow repairs it, and drop its setup there.
 
-Release 1.1's constraints held ``scan_en`` at 1 in shift, so its release runs timed no path from it. At HEAD the
-placement's buffers on ``scan_en`` are replaced by a tree built by location, behind three delay cells
-(specification, section Clocks, resets and test). On the layout of run signoff-13 (commit 48840d8), which
-differs from HEAD's only in seven macro clock buffers' threshold and gave the same shift slack in run signoff-15,
-sign-off's slack check passed in shift at every corner (setup +131.9 ps and hold +20.6 ps at SS aged, the worst
-of all shift paths), and ``flow/scan_enable_report.tcl``, an OpenSTA session in OpenROAD on that run's parasitics
-with the same libraries, derates and SDC, gives the scan enable's own figures:
+Release 1.1's constraints held ``scan_en`` at 1 in shift, so its release runs timed no path from it. signoff-16
+timed every path from ``scan_en`` in shift, and its slack check passed there at every corner (setup +131.6 ps
+and hold +14.8 ps at SS aged, the worst of all shift paths, neither of them from ``scan_en``). Its timing of the
+shift mode gives the scan enable's own figures:
 
 ================================  =================  =================  ==========================================================================
-Figure                            SS aged            FF                 Pin
+Figure                            SS aged            FF                 Pin at SS aged
 ================================  =================  =================  ==========================================================================
-setup slack, scan flops           +5.335 ns          +6.225 ns          ``g_engine[3].u_engine.g_entry[3].u_entry.list[26]$_DFF_P_/SE``
-setup slack, clock gates          +5.194 ns          +6.143 ns          ``u_write_former.u_issue_gate.u_icg/SE``
-hold slack, scan flops            +276.8 ps          +142.0 ps          ``g_engine[1].u_engine.stage1_context[1]$_DFF_P_/SE``
-hold slack, clock gates           +395.4 ps          +207.0 ps          ``g_engine[1].u_engine.g_entry[3].u_entry.u_fields_gate.u_icg/SE``
-worst transition in the tree      66.1 ps            38.4 ps            ``g_engine[3].u_engine.g_entry[3].u_entry.u_static_gate.u_icg/SE`` (SS)
-delay from the port to an SE pin  569.9 to 1,547.9   247.3 to 708.1
-                                  ps                 ps
+setup slack, scan flops           +5.618 ns          +6.347 ns          ``g_engine[3].u_engine.g_entry[1].u_entry.base[17]$_DFF_P_/SE``
+setup slack, clock gates          +5.456 ns          +6.257 ns          ``g_engine[3].u_engine.g_entry[0].u_entry.u_static_gate.u_icg/SE``
+hold slack, scan flops            +315.6 ps          +157.8 ps          ``g_engine[1].u_engine.stage1_generation[4]$_DFF_P_/SE``
+hold slack, clock gates           +396.7 ps          +205.1 ps          ``g_engine[1].u_engine.u_partial_fifo.u_head_gate.u_icg/SE``
 ================================  =================  =================  ==========================================================================
 
-The enable pins sit 8 to 29 levels of nets from the port: the transition repair of the later stages put
-repeaters on the tree's upper levels, whose nets span up to 200 um, and leaves hang at several depths below them.
-The hold slack at the enable pins, over 140 ps at FF, shows that the three delay cells at the root are more than
-the tree needs. The same constraints on release 1.1's layout, checked with sign-off's slack, electrical, sdc,
-constrained and exceptions checks and the same session, gave hold of +1.3 ps at SS aged and +7.3 ps at FF at the
-scan flops' SE pins, because release 1.1's flow did not repair that hold.
+At FF the worst scan flop for hold is ``g_engine[1].u_engine.g_entry[2].u_entry.list[62]$_DFF_P_``, and the other
+pins are those of SS aged. The hold slack at the enable pins, over 150 ps at FF, shows that the three delay cells
+at the root are more than the tree needs. The worst transition in the tree and the delay from the port to the SE
+pins come from ``flow/scan_enable_report.tcl``, which was not run on this layout. The same constraints on release
+1.1's layout gave hold of +1.3 ps at SS aged and +7.3 ps at FF at the scan flops' SE pins, because release 1.1's
+flow did not repair that hold.
 
 Estimates and what was not run
 ------------------------------
 
 The SRAM macros are the kit's abstract views. Their timing is a typical-only view, derated for the other
-corners, so every path through a macro is an estimate. Their power is the specification's fixed figure, so the
-power and the IR drop are estimates too, and they are empty cells in the GDS. The activity comes from a
-simulation without cell delays, which leaves out glitch power. The bump pattern above is our assumption.
+corners, so every path through a macro is an estimate, the worst setup path among them. Their power is the
+specification's fixed figure, so the power and the IR drop are estimates too, and they are empty cells in the
+GDS. The activity comes from a simulation without cell delays, which leaves out glitch power. The bump pattern
+above is our assumption.
 
-signoff-10 left these unchecked or partly checked:
+signoff-16 left these unchecked or partly checked:
 
-- Equivalence was proved with ``scan_en`` at 0 only, and the 32 ``scan_out`` outputs were not compared. Against
-  the RTL, 5 of 80,142 compare points (``u_completion_queue.reservations[4]`` and others) rest on 20,000 random
-  cycles rather than a proof.
-- The DRC deck ran on 115 of the die's 572 windows, and 62,980 markers in 14 rules that stock blocks also break
+- The RTL was not compared with the synthesized netlist (the rtl check's error above). The final netlist was
+  proved equal to the synthesized one (804 outputs, 29,147 registers, 2,964 macro inputs), with ``scan_en`` at 0
+  only and without the 32 ``scan_out`` outputs.
+- The DRC deck ran on 115 of the die's 572 windows, and 71,554 markers in 13 rules that stock blocks also break
   were not judged. The kit has no LVS deck, so the GDS was traced to the cells' pins without device extraction,
   and it has no antenna rules.
-- The crossing check did not search the shift mode, and it checks structure only.
+- The crossing check took ``scan_en`` as 0, so it searched no path along the scan chains, and it checks structure
+  only. The 1,126 crossings from ``rst_n`` in the scan modes are listed with a reason and not verified.
 - Sign-off does not prove the two hold false paths to the synchronizers' first stages in the crossing
   constraints.
-- The clean checkout has no lock folder beside it, so the run's lock check compared nothing; ``signoff lock`` in
-  the working checkout passes.
+- The record check wrote 19 figures to the clone's ``runs/signoff.csv`` and compared none.
 
-The project's four-state simulation ran on the RTL and on the synthesized netlist, not on the final one. The
-scan check is a zero-delay shift, and no capture cycle or pattern generation has been run. ``make handoff``
-built the views of this layout, and every read-back check passed:
-
-.. code-block:: text
-
-   views_gds: PASS top rre, 1873625 instances of 287 cells and vias within the 254.016 x 211.68 um die; abstract
-              macros left empty: 12 fakeram_256x128, 9 fakeregfile_64x64
-   lef_pins: PASS rre: 1631 signal pins (east 772, north 153, west 706) and supply straps (VDD 46 M9, VSS 47 M9)
-             as in the DEF; obstructions on 9 routing layers over 254.016 x 211.68 um
-   views_liberty: PASS 3 views with the 1631 DEF pins; clk to in_credit 489.9 / 360.7 / 287.0 ps at
-                  slow/typical/fast, of which 441.4 / 340.0 / 282.2 ps clock insertion; 755 of 836 outputs with
-                  clock-to-output arcs
-   views_netlist: PASS 1631 ports as in the DEF, no tap or filler cell; the SPEF annotates every connected driver
-                  (168 unconnected outputs)
-   views_sdc: PASS 3 SDC (func, shift, capture) name no path and read with the netlist; ...
+The project's own checks ran on this build after the sign-off (``make -k checks``). The long-life SDC, four-state
+(RTL and netlist), SLVT share (11.6%), scan shift, clock layer and flow gate checks passed. The clock tree check
+failed on release 1.2's 45 ps clock pin target alone, and the floorplan and scan check on its two utilization
+items. No capture cycle or pattern generation has been run.
+``make handoff`` has not built the views of this layout, so none of them has been read back. The read-back checks
+of release 1.1's views all passed on that release's build (run signoff-10).

@@ -8,12 +8,14 @@ it from the west, the PCIe write engine takes host writes and completions on the
 reach it on the north. What is seen at the ports and registers is specified in the interface document. This page
 gives what the top owner needs to place, connect, time and power the block.
 
-The figures below come from the release run signoff-10 (release 1.1), on the layout of commit 775be3d that ``make
-release`` built from a clean checkout (the whole run signoff-9 had built and passed the same layout), and from the
-project's own checks on that build. The hand-off note gives them in full, with the report lines behind them.
-Release 1.2 is not cut: the layout at HEAD (commit a43c4c3, run signoff-15) meets every limit of the
-specification, every release 1.2 goal but clock power and every target of the project's own checks (README,
-section Layout at HEAD). Integrate release 1.1.
+The figures below come from run signoff-16, a whole sign-off run of the repaired RTL (a clean clone of commit
+d6896eb, built from an empty build folder), unless they are marked as release 1.1's. The hand-off note gives them
+in full, with the report lines behind them. signoff-16 ended in SIGNOFF FAIL, so the repaired block is not signed
+off: the RTL's equivalence check could not read the RTL, the shift SDC gives ``rst_n`` a budget that the
+specification's limits file lacks, and cell area and clock power miss release 1.2's goals (hand-off note, section
+Status). Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off release, but its RTL carries the
+four faults of run record repair-1, so the top should integrate the repaired layout's views, not release 1.1's.
+Those views have not been built yet.
 
 Views
 -----
@@ -46,10 +48,9 @@ and corners, so they are left out. The Liberty views leave out exceptions given 
 few paths may read tighter than in the block's own timing.
 
 The views pick their reference registers in the layout session, as the registers nearest the mean arrival at the
-slow corner. For the layout of signoff-10 they name ``u_checksum.stage1_sum[176]`` on ``core_clk`` and
-``u_reg_port.u_open_fifo.g_entry[2].entry[96]`` on ``reg_clk``, where signoff-10 chose the registers of section
-Clocks. The project's clock tree check reads each pair within 0.4 ps of each other at SS aged. The views of that
-layout, built by ``make handoff``, passed every read-back check.
+slow corner, which need not be the registers that sign-off picks (section Clocks). On release 1.1's layout the two
+choices read within 0.4 ps of each other. ``make handoff`` has not been run on the build of signoff-16, so the
+registers that its views name, and the read-back checks of those views, are still to come.
 
 Note that OpenSTA passes no rising edge through a clock gate whose test enable (SE) is held at 1, and leaves the
 registers behind the gate unclocked and untimed. Release 1.1's shift SDC holds ``scan_en`` at 1, so a top that
@@ -72,13 +73,14 @@ only through the M9 straps.
 =====  ==========  =====================================================  ====  ======================
 Edge   Layers      Ports                                                  Pins  Span along the edge
 =====  ==========  =====================================================  ====  ======================
-West   M4, M6      ``in_*``                                               706   y 4.0 to 131.5 um
-East   M4, M6      ``hw_*``, ``cq_*``                                     772   y 57.5 to 202.0 um
+West   M4, M6      ``in_*``                                               706   y 4.0 to 129.8 um
+East   M4, M6      ``hw_*``, ``cq_*``                                     772   y 47.8 to 203.7 um
 North  M5, M7      ``clk``, ``rst_n``, ``reg_*``, ``scan_*``              153   x 97.1 to 157.0 um
 =====  ==========  =====================================================  ====  ======================
 
 ``clk`` sits at the north centre (x = 126.99 um) and ``reg_clk`` 8 um east of it, both on M7, 0.032 um wide
-and 0.512 um deep. The other north pins lie within 30 um of the centre.
+and 0.512 um deep. The other north pins lie within 30 um of the centre. The pin placer orders the west and east
+pins by the placement, so their spans above are those of signoff-16's DEF and move a little with each layout.
 
 Power
 -----
@@ -99,13 +101,12 @@ points every 2 um along the M9 straps under each pad (``signoff/rre.power.toml``
 on the block with VSS offset by half a pitch, is our assumption. The top's real bump map must replace it, and the
 IR drop must then be run again.
 
-With this pattern signoff-10 measured a static IR drop of 1.3341% (9.34 mV) on VDD and 2.1866% (15.3 mV) on VSS,
-at 73.17 mW of power in the workload (func mode, TT), against the specification's estimate of about 91 mW. The VSS
-figure comes from one spot, the end of a row segment beside delay-line macro 1 where two large clock buffers
-stand (hand-off note, section IR drop and power). A top with a grid of its own must leave the block at least these
-drops, so its own grid may drop at most 1.1659% on VDD and 0.3134% on VSS up to the block's straps. On the layout
-at HEAD, which is not a release, run signoff-15 measured 1.299% (9.09 mV) on VDD and 1.212% (8.48 mV) on VSS,
-at 72.30 mW. The figures are estimates, because the macros count with the specification's fixed power.
+With this pattern signoff-16 measured a static IR drop of 1.2039% (8.43 mV) on VDD and 1.2581% (8.81 mV) on VSS,
+at 71.47 mW of power in the workload (func mode, TT), against the specification's estimate of about 91 mW. Both
+worst points are row ends at leaf clock buffers, on VSS beside delay-line macro 1 and on VDD at the block's east
+edge (hand-off note, section IR drop and power). A top with a grid of its own must leave the block at least these
+drops, so its own grid may drop at most 1.2961% on VDD and 1.2419% on VSS up to the block's straps. The figures
+are estimates, because the macros count with the specification's fixed power.
 
 Clocks
 ------
@@ -118,26 +119,26 @@ to seven opens posted before a core reset are applied again after it.
 =========  ===========  ================  ======================  =====================  ============
 Clock      Port         Period            Reference, SS aged      Reference, FF          Sinks
 =========  ===========  ================  ======================  =====================  ============
-core_clk   ``clk``      714 ps, 10 ns in  0.374640 ns             0.225164 ns            24,845 flops
+core_clk   ``clk``      714 ps, 10 ns in  0.350907 ns             0.212452 ns            28,534 flops
                         scan shift                                                       21 macros
-reg_clk    ``reg_clk``  5 ns, 10 ns in    0.166159 ns             0.097734 ns            613 flops
+reg_clk    ``reg_clk``  5 ns, 10 ns in    0.172683 ns             0.102130 ns            613 flops
                         scan shift
 =========  ===========  ================  ======================  =====================  ============
 
 The reference arrival is the clock arrival at the register nearest the mean arrival of the clock's registers,
-as signoff-10 found it on its own parasitics. The hand-off note names those registers. The project's clock tree
-check puts the register clock pins of ``core_clk`` at 393.1 to 495.4 ps at SS aged and 221.3 to 296.2 ps at FF,
-and those of ``reg_clk`` at 181.9 to 185.0 ps and 101.0 to 106.6 ps. Its arrivals at SS aged run about 39 ps
-later than sign-off's on the same pins. The spread on ``core_clk`` is wider than the tree stage left it: the ECO
-stage put two repeater pairs in series on a level-1 trunk net, which delays half of the tree (run record
-signoff-9). The macros are clocked ahead of the registers on purpose, because their inputs need more hold than a
-flop gives (302.0 to 457.0 ps at SS aged, 182.5 to 260.1 ps at FF); in this layout the three macros of engine 1 did
-not get that lead, and hold repair covers their inputs.
+as signoff-16 found it on its own parasitics. The hand-off note names those registers. Sign-off puts the register
+clock pins of ``core_clk`` at 332.6 to 387.9 ps at SS aged and 196.6 to 245.4 ps at FF, and those of ``reg_clk``
+at 171.1 to 174.5 ps and 99.5 to 103.6 ps. The macros are clocked ahead of the registers on purpose, because
+their inputs need more hold than a flop gives. The tree stage put every macro clock pin of this layout 27.1 to
+46.6 ps ahead of the registers' mean at FF on its estimates, and the final stage gave the eight that led by less
+than 30 ps SLVT buffers. The project's clock tree check, which measures that lead on the final parasitics, finds
+it at least +27.6 ps on this build, against its 25 ps bar.
 
-The Liberty views carry the insertion delay as clock tree path arcs. Their read-back check finds 441.4 ps from
-``clk`` to the ``in_credit`` register in the slow view and 282.2 ps in the fast one, about 67 ps and 57 ps more
-than the reference arrivals in the table; they follow the block's latest register, not its port registers. The top should therefore balance its tree to the reference arrivals,
-not to the Liberty insertion (section Port budgets).
+The Liberty views carry the insertion delay as clock tree path arcs. On release 1.1's views the read-back check
+found 441.4 ps from ``clk`` to the ``in_credit`` register in the slow view and 282.2 ps in the fast one, about
+67 ps and 57 ps more than that release's reference arrivals, because the arcs follow the block's latest register,
+not its port registers. The top should therefore balance its tree to the reference arrivals, not to the Liberty
+insertion (section Port budgets).
 
 Port budgets
 ------------
@@ -145,7 +146,7 @@ Port budgets
 Every data port is registered at the pins, and every output comes straight from a flop. The budgets are the
 specification's and count from the clock arrival at the reference register of each clock (section Clocks).
 Because of that reference, the clock of the parser and of the write engine must reach their interface registers
-in step with it, 0.374640 ns after the edge at ``clk`` at SS aged and 0.225164 ns at FF in signoff-10. A parser
+in step with it, 0.350907 ns after the edge at ``clk`` at SS aged and 0.212452 ns at FF in signoff-16. A parser
 clocked earlier costs hold at the block's inputs, and a write engine clocked earlier loses the difference from
 its 360 ps.
 
@@ -153,9 +154,9 @@ The registers of the data ports on ``core_clk`` are not clock gated and sit on p
 16 to a leaf buffer, grouped by place. These leaf buffers are put on the clock net before the tree is built, so
 the tree builder balances each leaf, with the delay behind its buffer, against the rest of the tree within its
 skew limit. The scan ports carry budgets too, so every chain begins and ends on an ungated flop, which takes a
-port leaf like the others. In the layout of signoff-10 the tree stage put 1,374 registers on 95 port leaves, and
-sign-off counts 1,374 port registers on ``core_clk``: every one of them hangs on a port leaf. A gated register on
-a port path would follow its gate instead; this layout has none.
+port leaf like the others. In the layout of signoff-16 the tree stage put 1,369 registers on 96 port leaves, and
+sign-off counts 1,369 port registers on ``core_clk``, so every one of them hangs on a port leaf. A gated register
+on a port path would follow its gate instead, and this layout has none.
 
 =======================================  =======  ==================================================
 Ports                                    Budget   Meaning
@@ -168,11 +169,10 @@ Ports                                    Budget   Meaning
 
 Hold is met inside the block with a minimum input delay of 0, and no output changes before the reference edge.
 Sign-off requires every register on a port path to be clocked within 5% of the period of the mean arrival, 35.7 ps
-at 714 ps and 250 ps on ``reg_clk``. signoff-10 meets it in every mode and corner. The worst port register of
-``core_clk`` is ``u_write_former.hw_data[287]`` at SS aged, clocked 0.010845 ns before the mean of 0.3746 ns, and
-``g_engine[3].u_engine.u_completion_buffer.next_read_pointer[0]`` at FF, 0.01458 ns before the mean of 0.2252 ns;
-none of the 1,374 is over. On ``reg_clk`` the worst is 0.0016798 ns from the mean at SS aged and 0.0031095 ns at
-FF.
+at 714 ps and 250 ps on ``reg_clk``. signoff-16 meets it in every mode and corner. The worst port register of
+``core_clk`` is ``u_completion_queue.output_fields[45]`` at SS aged, clocked 0.018192 ns before the mean of
+0.3509 ns, and ``u_write_former.hw_byte_en[41]`` at FF, 0.015116 ns before the mean of 0.2125 ns. None of the
+1,369 is over. On ``reg_clk`` the worst is 0.0017353 ns from the mean at SS aged and 0.0026541 ns at FF.
 
 Resets
 ------
@@ -198,7 +198,7 @@ Scan
 ----
 
 The block has 32 scan chains, stitched by location in the layout and again in the order of the clock tree. In the
-layout of signoff-10 chains 0 to 30 share the 24,845 flops of ``core_clk``, 801 or 802 each, and chain 31 holds
+layout of signoff-16 chains 0 to 30 share the 28,534 flops of ``core_clk``, 920 or 921 each, and chain 31 holds
 the 613 flops of ``reg_clk``. No chain crosses a clock domain, and every chain begins and ends on an ungated flop.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The RTL ties ``scan_out`` low, so a top-level simulation on the RTL sees zeros there, while the
 netlist drives it from the chains.
@@ -207,33 +207,35 @@ netlist drives it from the chains.
 Mode       ``scan_mode``  ``scan_en``                   Clocks
 =========  =============  ============================  ============================
 func       0              0                             714 ps and 5 ns
-shift      1              1 (free from commit d81ca91)  both 10 ns
+shift      1              free (1 in release 1.1)       both 10 ns
 capture    1              0                             714 ps and 5 ns, at speed
 =========  =============  ============================  ============================
 
 Every scan flop has only an inverted output, so each stage of a chain inverts, and a chain of N flops passes
-its input inverted when N is odd (the chains of 801 and 613 flops). Buffers and inverter pairs added by repair
+its input inverted when N is odd (the chains of 921 and 613 flops). Buffers and inverter pairs added by repair
 do not change this. The chain order follows the placement and changes with each layout, so pattern generation
-at the top must read it from the final netlist. The project's scan check shifts every chain of that layout with
-zero delays. No capture cycle or pattern generation has been run.
+at the top must read it from the final netlist. The project's scan check, which shifts every chain with zero
+delays, passed on the build of signoff-16. No capture cycle or pattern generation has been run.
 
 Known limits
 ------------
 
-signoff-10 ended in SIGNOFF PASS under the release bars. These limits stand:
+signoff-16 ended in SIGNOFF FAIL, and release 1.1 stays the last signed-off release. These limits stand:
 
+- Sign-off did not compare the RTL with the synthesized netlist, because its reader left the open slots' fields
+  unmapped; commit 2c6b21b declares them as packed arrays, and its layout has not been judged by a whole run. The
+  final netlist was proved equal to the synthesized one, with ``scan_en`` at 0 only and without the ``scan_out``
+  outputs, and the project's own equivalence proof in CI found the RTL of commit f6f3c32 equal to its final
+  netlist.
+- The shift SDC times ``rst_n`` against the scan inputs' budget, which the specification's limits do not give
+  it, so sign-off's sdc check fails on that pin (listed in ``signoff/pending``).
+- Cell area (21,120 um2) and clock power (14.131 mW) miss release 1.2's goals of 19,500 um2 and 13.92 mW.
+- The views of this layout have not been built. The project's own clock tree check misses release 1.2's 45 ps
+  clock pin target at one pin (47.3 ps, limit 50 ps), and its floorplan check misses its two utilization items
+  (65.5% at the start and 76.4% placed), because the repairs' registers went into the fixed outline.
 - The macros' timing and power rest on their typical-only abstract views, and static IR drop on the assumed bump
-  pattern above, so those figures are estimates.
-- Equivalence was proved with ``scan_en`` at 0 only, without the ``scan_out`` outputs, and against the RTL 5 of
-  80,142 compare points rest on random simulation rather than a proof.
+  pattern above, so those figures are estimates. The worst setup path at SS aged (+22.5 ps) ends at a macro.
 - DRC ran on 115 of the die's 572 windows. The kit has no LVS deck, so the GDS was traced to the cells' pins
   without device extraction.
 - Sign-off does not prove the two hold false paths to the synchronizers' first stages, and its crossing check
-  did not search the shift mode.
-- The three macros of engine 1 are clocked without the lead over the registers that the other macros have; hold
-  repair covers their inputs.
-- Half of the ``core_clk`` tree runs through two repeater pairs that the ECO stage put in series on a level-1
-  trunk net, which widens the insertion spread and costs setup margin (+6.8 ps at SS aged where the previous
-  layout had +13.3 ps); the worst clock pin transition at SS aged, 47.8 ps against 50, is at one of them.
-- The VSS drop of 2.19% comes from two large clock buffers at the end of one rail segment beside a macro, and
-  leaves 0.31% of the supply to the limit.
+  took ``scan_en`` as 0, so it searched no path along the scan chains.
