@@ -283,17 +283,14 @@ module rre_engine #(
   // one slot per entry and one more, and a later open of a context that
   // already holds a slot replaces that slot's open, so a free slot always
   // comes within a slot pair.
-  // The slot fields are packed arrays: each slot is written on a gated clock of
-  // its own, and an unpacked array written that way reads as a memory with five
-  // write clocks, which the sign-off's RTL reader cannot map to flops.
   localparam int SLOTS = ENTRIES + 1;
 
-  logic [SLOTS-1:0]       slot_valid;
-  logic [SLOTS-1:0][7:0]  slot_context;
-  logic [SLOTS-1:0][57:0] slot_base;
-  logic [SLOTS-1:0][5:0]  slot_generation;
-  logic [SLOTS-1:0][15:0] slot_length;
-  logic [SLOTS-1:0][15:0] slot_descriptor;
+  logic [SLOTS-1:0] slot_valid;
+  logic [7:0]       slot_context [SLOTS];
+  logic [57:0]      slot_base [SLOTS];
+  logic [5:0]       slot_generation [SLOTS];
+  logic [15:0]      slot_length [SLOTS];
+  logic [15:0]      slot_descriptor [SLOTS];
   logic [SLOTS-1:0] slot_match;
   logic [SLOTS-1:0] slot_first_free;
   logic [SLOTS-1:0] slot_load;
