@@ -43,7 +43,8 @@ failed:
 - The rtl check, which compares the RTL with the synthesized netlist, could not run. Its reader took the open-slot
   fields of each engine, unpacked arrays written from five gated clocks, for memories with five write clocks,
   which it cannot map (``$mem_v2``), and its second reader stops at the first concurrent assertion, on line 152
-  of ``rtl/rre_ingress.sv``. Commit 2c6b21b declares those fields as packed arrays (run record signoff-16).
+  of ``rtl/rre_ingress.sv``. The project's own equivalence proof found the same RTL equal to the final netlist,
+  and the item is listed in ``signoff/pending`` as a limit of the reader (run record signoff-16).
 - The sdc check failed on ``rst_n`` in shift. The shift SDC times that pin as a scan input (0 to 3 ns), and the
   specification's limits give it no input budget. The item is now listed in ``signoff/pending``.
 - Cell area, a release 1.2 goal, is 21,120 um2 against 19,500 um2, because the repaired RTL is larger (29,147
@@ -54,8 +55,9 @@ failed:
 Every other check passed, among them slack, transition, clocks, IR drop, DRC and LVS, and so did the other seven
 goals. ``make signoff`` stopped at the failed sign-off command, so the project's own checks and the recovery
 report were run afterwards on the same build with ``make -k checks recovery_report`` (run record signoff-16).
-``make handoff`` has not been run on this layout, so its views are not built yet, and the layout of HEAD, with the
-packed slot fields, has not been judged by a whole run.
+``make handoff`` then built the views of this layout on the same build and read each one back: the GDS, the LEF
+pins, the three Liberty views, the netlist and SPEF, and the three SDC views all passed. HEAD builds this layout:
+the commits after d6896eb leave the flow's inputs as they were.
 
 Aged slack
 ----------
@@ -172,8 +174,9 @@ core_clk  FF       ``u_write_former.g_result[0].g_entry[10].word[56]$_DFF_P_/CLK
 reg_clk   FF       ``u_reg_port.u_open_fifo.g_entry[1].entry[73]$_DFF_P_/CLK``        0.102130
 ========  =======  =================================================================  ===========
 
-The SDC views name the reference registers that the layout session picks at the slow corner. The views of this
-layout are not built, so those names have not been read yet.
+The SDC views name the reference registers that the layout session picks at the slow corner:
+``g_engine[2].u_engine.u_partial_fifo.g_entry[8].entry_data[3]`` on ``core_clk`` and
+``u_reg_port.u_open_fifo.g_entry[2].entry[39]`` on ``reg_clk``, not the same registers as sign-off's.
 
 Sign-off holds every register on a port path within 5% of the period of the mean, 35.7 ps on ``core_clk``
 and 250 ps on ``reg_clk``. Its worst register in each case:
@@ -203,7 +206,8 @@ release 1.1's views the read-back check found 441.4 ps from ``clk`` to the ``in_
 view and 282.2 ps in the fast one, about 67 ps and 57 ps more than that release's reference arrivals, because the
 Liberty clock tree arcs follow the block's latest register, not its port registers. A tree balanced against the
 Liberty insertion would clock the top's registers late by that much, so the top should balance to the arrivals
-above. The Liberty views of this layout have not been built or read back.
+above. On this layout's views the read-back check finds 500.4, 366.0 and 289.5 ps from ``clk`` to ``in_credit``
+in the slow, typical and fast views, of which 373.2, 291.8 and 246.4 ps is clock insertion.
 
 IR drop and power
 -----------------
@@ -318,5 +322,4 @@ The project's own checks ran on this build after the sign-off (``make -k checks`
 (RTL and netlist), SLVT share (11.6%), scan shift, clock layer and flow gate checks passed. The clock tree check
 failed on release 1.2's 45 ps clock pin target alone, and the floorplan and scan check on its two utilization
 items. No capture cycle or pattern generation has been run.
-``make handoff`` has not built the views of this layout, so none of them has been read back. The read-back checks
-of release 1.1's views all passed on that release's build (run signoff-10).
+``make handoff`` built the views of this layout on the build of signoff-16, and every read-back check passed.

@@ -15,7 +15,7 @@ off: the RTL's equivalence check could not read the RTL, the shift SDC gives ``r
 specification's limits file lacks, and cell area and clock power miss release 1.2's goals (hand-off note, section
 Status). Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off release, but its RTL carries the
 four faults of run record repair-1, so the top should integrate the repaired layout's views, not release 1.1's.
-Those views have not been built yet.
+``make handoff`` built them on the build of signoff-16 and read each one back.
 
 Views
 -----
@@ -49,8 +49,10 @@ few paths may read tighter than in the block's own timing.
 
 The views pick their reference registers in the layout session, as the registers nearest the mean arrival at the
 slow corner, which need not be the registers that sign-off picks (section Clocks). On release 1.1's layout the two
-choices read within 0.4 ps of each other. ``make handoff`` has not been run on the build of signoff-16, so the
-registers that its views name, and the read-back checks of those views, are still to come.
+choices read within 0.4 ps of each other. On the layout of signoff-16 the views name
+``g_engine[2].u_engine.u_partial_fifo.g_entry[8].entry_data[3]`` for ``core_clk`` and
+``u_reg_port.u_open_fifo.g_entry[2].entry[39]`` for ``reg_clk``; how far they lie from sign-off's picks was not
+measured.
 
 Note that OpenSTA passes no rising edge through a clock gate whose test enable (SE) is held at 1, and leaves the
 registers behind the gate unclocked and untimed. Release 1.1's shift SDC holds ``scan_en`` at 1, so a top that
@@ -223,14 +225,13 @@ Known limits
 signoff-16 ended in SIGNOFF FAIL, and release 1.1 stays the last signed-off release. These limits stand:
 
 - Sign-off did not compare the RTL with the synthesized netlist, because its reader left the open slots' fields
-  unmapped; commit 2c6b21b declares them as packed arrays, and its layout has not been judged by a whole run. The
-  final netlist was proved equal to the synthesized one, with ``scan_en`` at 0 only and without the ``scan_out``
-  outputs, and the project's own equivalence proof in CI found the RTL of commit f6f3c32 equal to its final
-  netlist.
+  unmapped (listed in ``signoff/pending``). The final netlist was proved equal to the synthesized one, with
+  ``scan_en`` at 0 only and without the ``scan_out`` outputs, and the project's own equivalence proof in CI found
+  the RTL equal to the final netlist.
 - The shift SDC times ``rst_n`` against the scan inputs' budget, which the specification's limits do not give
   it, so sign-off's sdc check fails on that pin (listed in ``signoff/pending``).
 - Cell area (21,120 um2) and clock power (14.131 mW) miss release 1.2's goals of 19,500 um2 and 13.92 mW.
-- The views of this layout have not been built. The project's own clock tree check misses release 1.2's 45 ps
+- The project's own clock tree check misses release 1.2's 45 ps
   clock pin target at one pin (47.3 ps, limit 50 ps), and its floorplan check misses its two utilization items
   (65.5% at the start and 76.4% placed), because the repairs' registers went into the fixed outline.
 - The macros' timing and power rest on their typical-only abstract views, and static IR drop on the assumed bump

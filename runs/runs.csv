@@ -88,3 +88,4 @@ repair-1d,,eco,,,,,17,,,development build: detour bound twice the span plus 30 u
 repair-1e,d0b3d34,final,15.5,0,11.8,,0,135469,,development build: the looser detour bound only with a load over 76 ps and once more after the fifth reading (one net); ECO 0 slew violations; own checks pass but clock_tree (47.3 ps at one clock pin against the 45 ps release 1.2 target) and check_floorplan (starting utilization 65.5% and placed 76.4% against 60.5 to 63.5% and 75%); final DEF equal to signoff-16's
 signoff-16,d6896eb,sign-off,22.5,0,11.3,,0,135469,21120,whole run from a clean clone of d6896eb with --record: SIGNOFF FAIL on rtl (the RTL reader left the open slots' unpacked fields unmapped as a five-clock memory) and sdc (rst_n input delay in shift with no budget in the specification's limits) and goals (cell area 21120 um2 and clock power 14.131 mW over release 1.2's goals); power 71.47 mW; skew 55.3 ps; IR 1.258%; own checks pass but clock_tree (47.3 ps at one clock pin against the 45 ps target) and check_floorplan (utilization 65.5% and 76.4%); recovery report 53791 added cells 4233 um2
 rtl-1,2c6b21b,sign-off,,,,,,,,signoff run --only rtl on the synthesis of commit 2c6b21b (packed slot fields; netlist equal to signoff-16's but for 2080 flop names): 7 of 7 items passed in 818 s; 5 of 91125 compare points rest on 20000 random cycles
+signoff-16p,2c6b21b,eco,-11.9,,8.8,,,,,development build of the packed slot fields (netlist equal to signoff-16's but for 2080 flop names): tree stage -37.9 ps and core_clk spread 319.3 ps at SS; route -6.8 ps; ECO round 3 -11.9 ps with 68 slew violations; stopped; the commit was reverted in 0dfd2bb

@@ -35,11 +35,9 @@ the synthesized one, gate-level simulation, coverage and mutants passed. Three f
 - ``rtl``, the comparison of the RTL with the synthesized netlist, could not read the RTL. Its reader took each of
   the engines' five open-slot field arrays, an unpacked array written from five gated clocks, for a memory with
   five write clocks, which it cannot map to flops, and its second reader stops at the first concurrent assertion.
-  Commit 2c6b21b declares the slot fields as packed arrays. Synthesis of that RTL gives the same netlist
-  but for the names of the 2,080 slot flops, and the sign-off's ``rtl`` check then passes: ``signoff run signoff/rre.toml --only rtl`` on that commit's
-  synthesis read 7 of 7 items passed in 818 s, with 5 of 91,125 compare points (the completion queue's
-  reservation sums) resting on 20,000 random cycles. The layout of
-  that commit has not been built or judged by a whole run.
+  Synthesis reads those arrays as registers, and the project's own equivalence proof (``make equiv``, which CI
+  runs) found the RTL of commit f6f3c32, whose RTL is d6896eb's, equal to its final netlist (EQUIVALENT). The item
+  is listed in ``signoff/pending`` as a limit of the sign-off's reader, with that proof standing in.
 - ``sdc``: the shift mode gives ``rst_n`` the scan inputs' input delay, as the repair of the reset pin
   constraints asks, and the specification's limits give ``rst_n`` no input budget. The item is listed in
   ``signoff/pending`` as a limit that misstates the requirements.
@@ -75,6 +73,27 @@ the one load of a BUFx24 71 um away, a trunk net that the tree stage estimated u
 stages may not split. The floorplan check fails on its two utilization items, because the repairs' registers went
 into the outline fixed at RTL freeze; every chain, pin, keep-out and layer item passed.
 
+Packed slot fields
+------------------
+
+Commit 2c6b21b declared the slot fields as packed arrays (``runs/signoff-16-packed-slots.patch``). Synthesis of
+that RTL gave the same netlist but for the names of the 2,080 slot flops, and ``signoff run signoff/rre.toml
+--only rtl`` on it read 7 of 7 items passed in 818 s, with 5 of 91,125 compare points (the completion queue's
+reservation sums) resting on 20,000 random cycles (run rtl-1). The flow at 8 threads built a different layout from
+that netlist, and a worse one:
+
+==============================  ====================  ====================
+figure                          signoff-16            packed fields
+==============================  ====================  ====================
+tree stage setup WNS            +21.4 ps              -37.9 ps
+core_clk spread, SS, tree       233.0 ps              319.3 ps
+route stage setup WNS           +21.4 ps              -6.8 ps
+ECO round 3                     +15.5 ps, 3 slew      -11.9 ps, 68 slew
+==============================  ====================  ====================
+
+The build was stopped in its ECO stage. A rename alone moved the tree; which step orders cells by name was not
+traced. The commit was reverted, so that HEAD builds signoff-16's layout.
+
 Against signoff-15
 ------------------
 
@@ -101,4 +120,5 @@ Not run
 -------
 
 ``make release`` was not run: the run failed, and release 1.2's cell area and clock power goals are missed. ``make
-handoff`` was not run on this build. The flow's scan enable report was not run.
+handoff`` ran on the same build after the own checks and passed every read-back check (GDS, LEF pins, Liberty at
+three corners, netlist and SPEF, SDC of three modes). The flow's scan enable report was not run.
