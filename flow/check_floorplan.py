@@ -11,6 +11,7 @@ from pathlib import Path
 DIE_ASPECT = 1.2
 START_UTILIZATION_PCT = (60.5, 63.5)
 PLACED_UTILIZATION_MAX_PCT = 75.0
+LISTABLE_ITEMS = ("starting_utilization", "placed_utilization")
 KEEPOUT_UM = 2.0
 CHANNEL_UM = 18.0
 LOGIC_EDGE_UM = 14.0
@@ -108,15 +109,45 @@ def read_def(path):
     return design
 
 
+def read_misses(path):
+    """Listed misses: item, the worst figure that the listing allows, and the reason."""
+    misses = {}
+    if path is None:
+        return misses
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(None, 2)
+        if len(words) < 3 or words[0] not in LISTABLE_ITEMS:
+            raise SystemExit(f"{path}:{number}: not an item, a figure and a reason: {line}")
+        misses[words[0]] = (float(words[1]), words[2])
+    return misses
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, misses=None):
         self.failures = []
         self.lines = []
+        self.misses = dict(misses or {})
+        self.listed = []
 
-    def check(self, ok, text):
+    def check(self, ok, text, item=None, figure=None):
+        miss = self.misses.pop(item, None) if item else None
+        if miss and ok:
+            ok, text = False, f"{text}; listed as a miss but met, so its row must go"
+        elif miss and figure is not None and figure <= miss[0]:
+            self.lines.append(f"MISS {text}; listed up to {miss[0]}: {miss[1]}")
+            self.listed.append(text)
+            return
+        elif miss:
+            text = f"{text}; worse than the listed {miss[0]}"
         self.lines.append(("ok   " if ok else "FAIL ") + text)
         if not ok:
             self.failures.append(text)
+
+    def finish(self):
+        for item in sorted(self.misses):
+            self.check(False, f"listed miss {item} was not judged")
 
 
 def synthesized_area(report):
@@ -154,14 +185,15 @@ def check_outline(design, sizes, synth_report, checker):
         start = 100 * (start_area + macro_area) / core
         checker.check(low <= start <= high,
                       f"starting utilization {start:.1f}% (synthesized cells {start_area:.0f} um2, macros "
-                      f"{macro_area:.0f} um2, core {core:.0f} um2), target {low}% to {high}%")
+                      f"{macro_area:.0f} um2, core {core:.0f} um2), target {low}% to {high}%",
+                      "starting_utilization", round(start, 1))
     else:
         checker.check(False, "starting utilization not checked: no synthesis cell report given")
 
     placed = 100 * (cell_area + macro_area) / core
     checker.check(placed <= PLACED_UTILIZATION_MAX_PCT,
                   f"placed utilization {placed:.1f}% (cells and taps {cell_area:.0f} um2), "
-                  f"at most {PLACED_UTILIZATION_MAX_PCT}%")
+                  f"at most {PLACED_UTILIZATION_MAX_PCT}%", "placed_utilization", round(placed, 1))
 
 
 def core_area(design):
@@ -401,6 +433,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--synth-cells", help="cell usage report of synthesis")
     parser.add_argument("--flow", default=str(Path(__file__).resolve().parent), help="folder of the flow scripts")
+    parser.add_argument("--misses", help="listed misses: item, worst figure allowed, reason")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
@@ -410,17 +443,23 @@ def main():
     pin_edges = {name: edge for name, edge in pin_edges.items() if name.startswith("fake")}
     design = read_def(args.def_file)
 
-    checker = Checker()
+    checker = Checker(read_misses(args.misses))
     check_outline(design, sizes, args.synth_cells, checker)
     check_macros(design, sizes, pin_edges, checker)
     check_pins(design, checker)
     check_chains(design, checker)
     check_settings(design, args.flow, checker)
+    checker.finish()
 
     print("\n".join(checker.lines))
+    listed = f", {len(checker.listed)} listed misses" if checker.listed else ""
     if checker.failures:
-        print(f"check_floorplan: FAIL, {len(checker.failures)} of {len(checker.lines)} checks")
+        print(f"check_floorplan: FAIL, {len(checker.failures)} of {len(checker.lines)} checks{listed}")
         return 1
+    if checker.listed:
+        met = len(checker.lines) - len(checker.listed)
+        print(f"check_floorplan: {len(checker.listed)} listed misses, the other {met} checks met")
+        return 0
     print(f"check_floorplan: PASS, {len(checker.lines)} checks")
     return 0
 

@@ -716,3 +716,35 @@ def test_clock_tree_cannot_run_without_tree_stage(tmp_path):
                                   "--tree-def", tmp_path / "4_cts.def")
     assert code == 2, output
     assert "tree stage DEF" in output and "is missing or empty" in output
+
+
+def floorplan_checker(tmp_path, rows):
+    sys.path.insert(0, str(ROOT / "flow"))
+    import check_floorplan
+    listing = tmp_path / "floorplan.misses"
+    listing.write_text("# item figure reason\n" + "".join(f"{row}\n" for row in rows))
+    return check_floorplan, check_floorplan.Checker(check_floorplan.read_misses(listing))
+
+
+@pytest.mark.parametrize("ok, figure, failed, listed", [
+    (False, 65.5, 0, 1),
+    (False, 65.6, 1, 0),
+    (True, 62.0, 1, 0),
+])
+def test_floorplan_listed_miss_holds_its_figure(tmp_path, ok, figure, failed, listed):
+    _, checker = floorplan_checker(tmp_path, ["starting_utilization 65.5 outline fixed before the repairs"])
+    checker.check(ok, "starting utilization", "starting_utilization", figure)
+    checker.finish()
+    assert (len(checker.failures), len(checker.listed)) == (failed, listed)
+
+
+def test_floorplan_unjudged_listing_fails(tmp_path):
+    _, checker = floorplan_checker(tmp_path, ["placed_utilization 76.4 fixed outline"])
+    checker.check(False, "starting utilization", "starting_utilization", 65.5)
+    checker.finish()
+    assert len(checker.failures) == 2 and not checker.listed
+
+
+def test_floorplan_listing_of_unknown_item_stops(tmp_path):
+    with pytest.raises(SystemExit):
+        floorplan_checker(tmp_path, ["die_aspect 1.3 wider"])
