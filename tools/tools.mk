@@ -88,9 +88,9 @@ $(RRE_BUILD)/place.png: $(RRE_STAMPS)/place_image.sha256
 # Floorplan and scan targets on the placed design
 check_floorplan: $(RRE_BUILD)/3_place.odb
 	$(PYTHON) flow/check_floorplan.py --def $(RRE_BUILD)/3_place.def --synth-cells $(RRE_REPORTS)/synth_cells.rpt \
-	  --flow flow > $(RRE_REPORTS)/check_floorplan.rpt \
+	  --flow flow --misses flow/floorplan.misses > $(RRE_REPORTS)/check_floorplan.rpt \
 	  || (grep -v "^ok" $(RRE_REPORTS)/check_floorplan.rpt; exit 1)
-	tail -1 $(RRE_REPORTS)/check_floorplan.rpt
+	grep -E "^MISS|^check_floorplan" $(RRE_REPORTS)/check_floorplan.rpt
 
 # Clock tree: tree, macro clocks, repair at both corners
 cts: $(RRE_BUILD)/4_cts.odb
