@@ -251,8 +251,9 @@ them) or 921 (14 chains). Every scan flop has only an inverted output, so a chai
 inverted when N is odd (the chains of 921 and 613 flops). Repair put an even number of inverters into every
 chain, so they do not change this. The project's scan shift check shifted all 32 chains of the final netlist
 (29,147 scan flops, 985 shift cycles). Its floorplan and scan check passed every chain, pin and layer item and
-failed its two utilization items: 65.5% at the start against a band of 60.5 to 63.5% set for the first synthesis,
+missed its two utilization items: 65.5% at the start against a band of 60.5 to 63.5% set for the first synthesis,
 and 76.4% placed against its 75% cap, because the repairs' registers went into the outline fixed at RTL freeze.
+The check lists both as misses at these figures.
 
 =========  =============  ===========  ======================================
 Mode       ``scan_mode``  ``scan_en``  Clocks

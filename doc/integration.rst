@@ -233,7 +233,8 @@ signoff-16 ended in SIGNOFF FAIL, and release 1.1 stays the last signed-off rele
 - Cell area (21,120 um2) and clock power (14.131 mW) miss release 1.2's goals of 19,500 um2 and 13.92 mW.
 - The project's own clock tree check misses release 1.2's 45 ps
   clock pin target at one pin (47.3 ps, limit 50 ps), and its floorplan check misses its two utilization items
-  (65.5% at the start and 76.4% placed), because the repairs' registers went into the fixed outline.
+  (65.5% at the start and 76.4% placed), because the repairs' registers went into the fixed outline. The check
+  lists both as misses at these figures.
 - The macros' timing and power rest on their typical-only abstract views, and static IR drop on the assumed bump
   pattern above, so those figures are estimates. The worst setup path at SS aged (+22.5 ps) ends at a macro.
 - DRC ran on 115 of the die's 572 windows. The kit has no LVS deck, so the GDS was traced to the cells' pins

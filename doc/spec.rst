@@ -448,6 +448,12 @@ On the row and site grid the core is 249.696 by 207.360 um, inset 2.16 um on eac
 The first synthesis (run record synth-1) gave 13,453 um\ :sup:`2` of cells, so cells and macros fill 62.6% of
 this core at the first placement.
 
+The repaired RTL (run record repair-1) adds 3,689 registers inside the same outline. Its synthesized cells,
+14,930 um\ :sup:`2`, fill 65.5% of the core with the macros, and cells and taps fill 76.4% once placed (run
+signoff-16). That placement routed with no overflow and met timing at every corner. The floorplan check holds the
+start to 60.5 to 63.5% and the placement to 75%, and lists both items as misses at these figures, so a further
+rise fails it.
+
 **RTL freeze.** The RTL is frozen at commit 0b16a5a with this outline: a die of 254.016 by 211.680 um, which the
 floorplan stage now sets as fixed numbers. The first placements confirmed it (run records place-1 and
 route-2). From here on an RTL change needs a reason from a report, a review or a failing test, and a change
