@@ -59,6 +59,11 @@ report were run afterwards on the same build with ``make -k checks recovery_repo
 pins, the three Liberty views, the netlist and SPEF, and the three SDC views all passed. HEAD builds this layout:
 the commits after d6896eb leave the flow's inputs as they were.
 
+Run signoff-17 judged the same layout again at commit 7e9a978, with these four items in ``signoff/pending``. It
+ended in SIGNOFF OPEN with 25 checks passed, open on exactly the listed items, and recorded the same figures. The
+``rtl`` item failed with the same reader errors when tried again with sign-off 1.6d (run rtl-2). OPEN is not
+signed off.
+
 Aged slack
 ----------
 
@@ -319,8 +324,8 @@ signoff-16 left these unchecked or partly checked:
   constraints.
 - The record check wrote 19 figures to the clone's ``runs/signoff.csv`` and compared none.
 
-The project's own checks ran on this build after the sign-off (``make -k checks``). The long-life SDC, four-state
-(RTL and netlist), SLVT share (11.6%), scan shift, clock layer and flow gate checks passed. The clock tree check
-failed on release 1.2's 45 ps clock pin target alone, and the floorplan and scan check on its two utilization
-items. No capture cycle or pattern generation has been run.
+The project's own checks ran on this build after the sign-off (``make -k checks``), and again after signoff-17
+with the same results. The long-life SDC, four-state (RTL and netlist), SLVT share (11.6%), scan shift, clock
+layer and flow gate checks passed. The clock tree check failed on release 1.2's 45 ps clock pin target alone.
+The floorplan and scan check missed its two utilization items, which it now lists as misses at these figures. No capture cycle or pattern generation has been run.
 ``make handoff`` built the views of this layout on the build of signoff-16, and every read-back check passed.

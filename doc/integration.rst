@@ -10,10 +10,11 @@ gives what the top owner needs to place, connect, time and power the block.
 
 The figures below come from run signoff-16, a whole sign-off run of the repaired RTL (a clean clone of commit
 d6896eb, built from an empty build folder), unless they are marked as release 1.1's. The hand-off note gives them
-in full, with the report lines behind them. signoff-16 ended in SIGNOFF FAIL, so the repaired block is not signed
-off: the RTL's equivalence check could not read the RTL, the shift SDC gives ``rst_n`` a budget that the
-specification's limits file lacks, and cell area and clock power miss release 1.2's goals (hand-off note, section
-Status). Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off release, but its RTL carries the
+in full, with the report lines behind them. The repaired block is not signed off. signoff-16 ended in SIGNOFF FAIL,
+and run signoff-17 judged the same layout with the failed items listed in ``signoff/pending`` and ended in
+SIGNOFF OPEN with the same figures. The RTL's equivalence check could not read the RTL, the shift SDC gives
+``rst_n`` a budget that the specification's limits file lacks, and cell area and clock power miss release 1.2's
+goals (hand-off note, section Status). Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off release, but its RTL carries the
 four faults of run record repair-1, so the top should integrate the repaired layout's views, not release 1.1's.
 ``make handoff`` built them on the build of signoff-16 and read each one back.
 
@@ -222,7 +223,8 @@ delays, passed on the build of signoff-16. No capture cycle or pattern generatio
 Known limits
 ------------
 
-signoff-16 ended in SIGNOFF FAIL, and release 1.1 stays the last signed-off release. These limits stand:
+signoff-16 ended in SIGNOFF FAIL and signoff-17 in SIGNOFF OPEN, and release 1.1 stays the last signed-off
+release. These limits stand:
 
 - Sign-off did not compare the RTL with the synthesized netlist, because its reader left the open slots' fields
   unmapped (listed in ``signoff/pending``). The final netlist was proved equal to the synthesized one, with

@@ -89,3 +89,5 @@ repair-1e,d0b3d34,final,15.5,0,11.8,,0,135469,,development build: the looser det
 signoff-16,d6896eb,sign-off,22.5,0,11.3,,0,135469,21120,whole run from a clean clone of d6896eb with --record: SIGNOFF FAIL on rtl (the RTL reader left the open slots' unpacked fields unmapped as a five-clock memory) and sdc (rst_n input delay in shift with no budget in the specification's limits) and goals (cell area 21120 um2 and clock power 14.131 mW over release 1.2's goals); power 71.47 mW; skew 55.3 ps; IR 1.258%; own checks pass but clock_tree (47.3 ps at one clock pin against the 45 ps target) and check_floorplan (utilization 65.5% and 76.4%); recovery report 53791 added cells 4233 um2
 rtl-1,2c6b21b,sign-off,,,,,,,,signoff run --only rtl on the synthesis of commit 2c6b21b (packed slot fields; netlist equal to signoff-16's but for 2080 flop names): 7 of 7 items passed in 818 s; 5 of 91125 compare points rest on 20000 random cycles
 signoff-16p,2c6b21b,eco,-11.9,,8.8,,,,,development build of the packed slot fields (netlist equal to signoff-16's but for 2080 flop names): tree stage -37.9 ps and core_clk spread 319.3 ps at SS; route -6.8 ps; ECO round 3 -11.9 ps with 68 slew violations; stopped; the commit was reverted in 0dfd2bb
+rtl-2,4b13ac4,sign-off,,,,,,,,signoff run --only rtl with sign-off 1.6d on the layout of signoff-16 rebuilt from an empty folder (final DEF equal): OPEN with the same two reader errors ($mem_v2; syntax error at the first concurrent assertion); the tool: row stays
+signoff-17,7e9a978,sign-off,22.5,0,11.3,,0,135469,21120,whole run with --record on a clone whose flow was built from an empty folder at 4b13ac4 (same stage inputs; final DEF equal to signoff-16's): SIGNOFF OPEN with 25 passed; open rtl sdc goals on the listed rows only; runs/signoff.csv unchanged; own checks pass but clock_tree (47.3 ps against the 45 ps release 1.2 target); check_floorplan 2 listed misses; recovery report 53791 added cells 4233 um2
