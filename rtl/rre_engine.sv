@@ -401,20 +401,36 @@ module rre_engine #(
     end
   end
 
-  always_comb begin
-    open_go_context = '0;
-    open_go_base = '0;
-    open_go_generation = '0;
-    open_go_length = '0;
-    open_go_descriptor = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      open_go_context |= {8{slot_go[slot]}} & slot_context[slot];
-      open_go_base |= {58{slot_go[slot]}} & slot_base[slot];
-      open_go_generation |= {6{slot_go[slot]}} & slot_generation[slot];
-      open_go_length |= {16{slot_go[slot]}} & slot_length[slot];
-      open_go_descriptor |= {16{slot_go[slot]}} & slot_descriptor[slot];
-    end
-  end
+  // Fields of the slot that goes
+  // Each takes its field array whole. Arrays that are only ever indexed and
+  // written from several gated clocks read as multi-clock memories to some
+  // RTL readers, which then leave them unmapped.
+  function automatic logic [7:0] picked_context(input logic [SLOTS-1:0] pick, input logic [7:0] fields [SLOTS]);
+    picked_context = '0;
+    for (int slot = 0; slot < SLOTS; slot++) picked_context |= {8{pick[slot]}} & fields[slot];
+  endfunction
+
+  function automatic logic [57:0] picked_base(input logic [SLOTS-1:0] pick, input logic [57:0] fields [SLOTS]);
+    picked_base = '0;
+    for (int slot = 0; slot < SLOTS; slot++) picked_base |= {58{pick[slot]}} & fields[slot];
+  endfunction
+
+  function automatic logic [5:0] picked_generation(input logic [SLOTS-1:0] pick,
+                                                   input logic [5:0] fields [SLOTS]);
+    picked_generation = '0;
+    for (int slot = 0; slot < SLOTS; slot++) picked_generation |= {6{pick[slot]}} & fields[slot];
+  endfunction
+
+  function automatic logic [15:0] picked_word(input logic [SLOTS-1:0] pick, input logic [15:0] fields [SLOTS]);
+    picked_word = '0;
+    for (int slot = 0; slot < SLOTS; slot++) picked_word |= {16{pick[slot]}} & fields[slot];
+  endfunction
+
+  assign open_go_context = picked_context(slot_go, slot_context);
+  assign open_go_base = picked_base(slot_go, slot_base);
+  assign open_go_generation = picked_generation(slot_go, slot_generation);
+  assign open_go_length = picked_word(slot_go, slot_length);
+  assign open_go_descriptor = picked_word(slot_go, slot_descriptor);
 
   // Header issue
   logic [ENTRIES-1:0] head_hit;
