@@ -10,11 +10,10 @@ gives what the top owner needs to place, connect, time and power the block.
 
 The figures below come from run signoff-16, a whole sign-off run of the repaired RTL (a clean clone of commit
 d6896eb, built from an empty build folder), unless they are marked as release 1.1's. The hand-off note gives them
-in full, with the report lines behind them. The repaired block is not signed off. signoff-16 ended in SIGNOFF FAIL,
-and run signoff-17 judged the same layout with the failed items listed in ``signoff/pending`` and ended in
-SIGNOFF OPEN with the same figures. The RTL's equivalence check could not read the RTL, the shift SDC gives
-``rst_n`` a budget that the specification's limits file lacks, and cell area and clock power miss release 1.2's
-goals (hand-off note, section Status). Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off release, but its RTL carries the
+in full, with the report lines behind them. The repaired block is not signed off. Run signoff-18 judged the same
+layout at commit 69692f3 and ended in SIGNOFF OPEN with the same figures: the shift SDC gives ``rst_n`` a budget
+that the specification's limits file lacks, and cell area and clock power miss release 1.2's goals (hand-off note,
+section Status). Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off release, but its RTL carries the
 four faults of run record repair-1, so the top should integrate the repaired layout's views, not release 1.1's.
 ``make handoff`` built them on the build of signoff-16 and read each one back.
 
@@ -223,13 +222,10 @@ delays, passed on the build of signoff-16. No capture cycle or pattern generatio
 Known limits
 ------------
 
-signoff-16 ended in SIGNOFF FAIL and signoff-17 in SIGNOFF OPEN, and release 1.1 stays the last signed-off
-release. These limits stand:
+signoff-18 ended in SIGNOFF OPEN, and release 1.1 stays the last signed-off release. These limits stand:
 
-- Sign-off did not compare the RTL with the synthesized netlist, because its reader left the open slots' fields
-  unmapped (listed in ``signoff/pending``). The final netlist was proved equal to the synthesized one, with
-  ``scan_en`` at 0 only and without the ``scan_out`` outputs, and the project's own equivalence proof in CI found
-  the RTL equal to the final netlist.
+- The final netlist was proved equal to the synthesized one and compared with the RTL, with ``scan_en`` at 0 only
+  and without the ``scan_out`` outputs. Against the RTL, 5 of 91,125 compare points rest on random cycles.
 - The shift SDC times ``rst_n`` against the scan inputs' budget, which the specification's limits do not give
   it, so sign-off's sdc check fails on that pin (listed in ``signoff/pending``).
 - Cell area (21,120 um2) and clock power (14.131 mW) miss release 1.2's goals of 19,500 um2 and 13.92 mW.
