@@ -72,3 +72,6 @@ Every recorded figure equals signoff-16's, so ``runs/signoff.csv`` did not chang
 The project's own checks gave signoff-17's results: all pass but the clock tree check, which misses release
 1.2's 45 ps clock pin target at one pin (47.3 ps, limit 50), and the floorplan check lists its two utilization
 misses.
+
+``make handoff`` on the same build wrote every view again and read each one back. The GDS, the LEF pins, the
+three Liberty views, the netlist and SPEF, and the three SDC views all passed.
