@@ -11,48 +11,44 @@ grid, resets and budgets, and this note gives the figures behind them.
 Status
 ------
 
-**The repaired block is not signed off.** Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off
+**The block at HEAD is not signed off.** Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off
 release, but its RTL carries the four faults of run record repair-1: an idle context's open can wait behind an
 open that waits for a partial, a completion held behind ``cq_ready`` sticks once 128 fragments pass it, fragments
 of one to four beats run below one beat a cycle, and the reset pins have no hold check in the scan modes. The top
-should therefore take the views of the repaired layout described here, not release 1.1's.
+should therefore take the views of the layout at HEAD described here, not release 1.1's.
 
-Every figure in this note comes from run signoff-16 unless it is marked as release 1.1's. signoff-16 built the
-layout of the repaired RTL from a clean clone of commit d6896eb with an empty build folder. Run signoff-18 judged
-the same layout at commit 69692f3, whose synthesis gives the same netlist byte for byte, by ``make signoff
-SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``, and recorded the same figures. Its summary reads:
+Every figure in this note comes from run signoff-19 unless it is marked as release 1.1's. signoff-19 built the
+layout at HEAD in a clean clone of commit 36f4acb with an empty build folder and judged it, by ``make signoff
+SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record``. Its summary reads:
 
 .. code-block:: text
 
    signoff 1.6d: rre (block, asap7)
-   PASS  equiv        6 of 6 items passed, 412 s
-   PASS  rtl          7 of 7 items passed, 988 s
+   PASS  equiv        6 of 6 items passed, 750 s
+   PASS  rtl          7 of 7 items passed, 1772 s
            note: not a full proof: 5 of 91125 compare points rest on 20000 random cycles
-   PASS  slack        54 of 54 items passed, 1015 s
-   PASS  ir           2 of 2 items passed, 1128 s
-   PASS  mutants      2 of 2 items passed, 1959 s
-   PASS  clocks       24 of 24 items passed, 3460 s
-   OPEN  sdc          32 of 33 items passed, 3461 s
-           fail input_delay/shift: rst_n: no [[timing.port]] gives input_ns (the SDC has [0, 3] ns against ...)
+   PASS  slack        54 of 54 items passed, 1830 s
+   PASS  ir           2 of 2 items passed, 2146 s
+   PASS  mutants      2 of 2 items passed, 3653 s
+   PASS  clocks       24 of 24 items passed, 6654 s
+   PASS  sdc          33 of 33 items passed, 6657 s
    OPEN  goals        7 of 9 items passed, 0 s
            fail cell_area_um2: 21120 (at most 19500) [open: ...]
            fail clock_power_mw: 14.131 (at most 13.92) [open: ...]
    N/A   record       19 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN rre (not signed off): 26 passed; open: sdc, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rre (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-OPEN is not signed off. The open items are those listed in ``signoff/pending``:
+OPEN is not signed off. The open items are two of release 1.2's goals, both listed in ``signoff/pending``:
 
-- The sdc check fails on ``rst_n`` in shift. The shift SDC times that pin as a scan input (0 to 3 ns), and the
-  specification's limits give it no input budget.
-- Cell area, a release 1.2 goal, is 21,120 um2 against 19,500 um2, because the repaired RTL is larger (29,147
-  registers against 25,458 before the repairs).
-- Clock power, a release 1.2 goal, is 14.131 mW against 13.92 mW (the tree builder's trunk, run records
-  closure-9 and closure-10).
+- Cell area is 21,120 um2 against 19,500 um2, because the RTL at HEAD is larger (29,147 registers against
+  25,458 in the RTL for which the goal was set).
+- Clock power is 14.131 mW against 13.92 mW (the tree builder's trunk, run records closure-9 and closure-10).
 
-Every other check passed, among them slack, transition, clocks, IR drop, DRC, LVS and the comparison of the RTL
-with the final netlist, and so did the other seven goals. The project's own checks and the recovery report ran on
-the same build (run record signoff-18). ``make handoff`` then built the views of this layout and read each one
-back: the GDS, the LEF pins, the three Liberty views, the netlist and SPEF, and the three SDC views all passed.
+Every other check passed, among them slack, transition, constraints (the shift mode's ``rst_n`` budget
+included), clocks, IR drop, DRC, LVS and the comparison of the RTL with the final netlist, and so did the other
+seven goals. The project's own checks and the recovery report ran on the same build (run record signoff-19).
+``make handoff`` then built the views of this layout and read each one back: the GDS, the LEF pins, the three
+Liberty views, the netlist and SPEF, and the three SDC views all passed.
 
 Aged slack
 ----------
@@ -108,11 +104,11 @@ corners, on the ECO stage's parasitics.
 ==============  ======================  ===================================================================  ==========  ===========
 Figure          Source                  Worst pin                                                            Transition  Pins over
 ==============  ======================  ===================================================================  ==========  ===========
-data, SS aged   signoff-16, electrical  ``rebuffer45018/A``                                                  0.07646 ns  0
+data, SS aged   signoff-19, electrical  ``rebuffer45018/A``                                                  0.07646 ns  0
 clock, SS aged  clock_tree              ``g_engine[3].u_engine.u_stage1_gate.u_icg/CLK``                     47.3 ps     0 of 29147
 clock, SS aged  flow, final stage       ``g_engine[2].u_engine.g_entry[2].u_entry.list[48]$_DFF_P_/CLK``     38.8 ps     not counted
-clock, TT       signoff-16, clocks      ``u_ingress.header_offset_q[9]$_DFF_P_/CLK``                         31.106 ps   0 of 29147
-data, FF        signoff-16, electrical  ``load_slew91401/A``                                                 0.05337 ns  0
+clock, TT       signoff-19, clocks      ``u_ingress.header_offset_q[9]$_DFF_P_/CLK``                         31.106 ps   0 of 29147
+data, FF        signoff-19, electrical  ``load_slew91401/A``                                                 0.05337 ns  0
 ==============  ======================  ===================================================================  ==========  ===========
 
 The worst data pin at SS aged stands 3.5 ps under the limit. The ECO stage's last reading found no clock net
@@ -124,7 +120,7 @@ Clock layers
 ------------
 
 The project's clock layer check measures the routed wire of every clock net by layer, with trunk nets from the
-root to the last buffer level and leaf nets below it. On the build of signoff-16 it passed:
+root to the last buffer level and leaf nets below it. On the build of signoff-19 it passed:
 
 .. code-block:: text
 
@@ -158,7 +154,7 @@ aged 62.1 ps (target 78 ps), every port register inside the window at SS and FF,
 changed since the tree stage.
 
 The port budgets of every mode count from the clock arrival at a reference register, the one whose arrival is
-nearest the mean over the registers of its clock. signoff-16 found these, the same in every mode:
+nearest the mean over the registers of its clock. signoff-19 found these, the same in every mode:
 
 ========  =======  =================================================================  ===========
 Clock     Corner   Reference clock pin                                                Arrival, ns
@@ -207,7 +203,7 @@ in the slow, typical and fast views, of which 373.2, 291.8 and 246.4 ps is clock
 IR drop and power
 -----------------
 
-signoff-16 ran static IR drop at the power of the workload, with ideal supplies at the bump points of
+signoff-19 ran static IR drop at the power of the workload, with ideal supplies at the bump points of
 ``signoff/rre.power.toml``:
 
 =====  ===========  =====  =========================================================================
@@ -227,7 +223,7 @@ the M9 straps of its rail beneath it (544 points on VDD and 512 on VSS). The top
 this pattern, and the analysis must then run again.
 
 The specification's limit of 2.5% per rail then covers the block's whole on-die drop. If the top feeds the block
-through a grid of its own, the two drops add, and the top must leave the block at least the drop that signoff-16
+through a grid of its own, the two drops add, and the top must leave the block at least the drop that signoff-19
 measured, 1.2039% on VDD and 1.2581% on VSS. The top's own grid may then drop at most 1.2961% on VDD and 1.2419%
 on VSS up to the block's straps.
 
@@ -239,7 +235,7 @@ Scan
 ----
 
 The block has 32 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. The place stage of the flow that built
-signoff-16 put 28,534 scan flops on ``core_clk``, shared by chains 0 to 30, and 613 on ``reg_clk``, all on chain
+signoff-19 put 28,534 scan flops on ``core_clk``, shared by chains 0 to 30, and 613 on ``reg_clk``, all on chain
 31. Every chain begins and ends on an ungated flop, and this time no chain had to take its ends from another
 strip. Traced along the SI pins of the final netlist, chains 0 to 30 hold 920 flops (17 chains, chain 0 among
 them) or 921 (14 chains). Every scan flop has only an inverted output, so a chain of N flops passes its input
@@ -270,7 +266,7 @@ arrival of ``core_clk``. The path runs from the port through three delay cells a
 levels, built by location after placement, to the SE pins of the 29,147 scan flops and the 602 clock gates. The
 layout constraints time its hold at the functional period, so that the flow repairs it, and drop its setup there.
 
-Release 1.1's constraints held ``scan_en`` at 1 in shift, so its release runs timed no path from it. signoff-16
+Release 1.1's constraints held ``scan_en`` at 1 in shift, so its release runs timed no path from it. signoff-19
 timed every path from ``scan_en`` in shift, and its slack check passed there at every corner (setup +131.6 ps
 and hold +14.8 ps at SS aged, the worst of all shift paths, neither of them from ``scan_en``). Its timing of the
 shift mode gives the scan enable's own figures:
@@ -300,7 +296,7 @@ specification's fixed figure, so the power and the IR drop are estimates too, an
 GDS. The activity comes from a simulation without cell delays, which leaves out glitch power. The bump pattern
 above is our assumption.
 
-signoff-18 left these unchecked or partly checked:
+signoff-19 left these unchecked or partly checked:
 
 - The final netlist was proved equal to the synthesized one (804 outputs, 29,147 registers, 2,964 macro inputs)
   and compared with the RTL, with ``scan_en`` at 0 only and without the 32 ``scan_out`` outputs. Against the RTL,
@@ -310,13 +306,13 @@ signoff-18 left these unchecked or partly checked:
   were not judged. The kit has no LVS deck, so the GDS was traced to the cells' pins without device extraction,
   and it has no antenna rules.
 - The crossing check took ``scan_en`` as 0, so it searched no path along the scan chains, and it checks structure
-  only. The 1,126 crossings from ``rst_n`` in the scan modes are listed with a reason and not verified.
+  only. The 1,126 crossings from ``rst_n`` and ``reg_rst_n`` in the shift mode are listed with a reason and not verified.
 - Sign-off does not prove the two hold false paths to the synchronizers' first stages in the crossing
   constraints.
 - The record check wrote 19 figures to the clone's ``runs/signoff.csv`` and compared none.
 
-The project's own checks ran on this build after signoff-16 (``make -k checks``), and again after signoff-17 and
-signoff-18 with the same results. The long-life SDC, four-state (RTL and netlist), SLVT share (11.6%), scan shift, clock
-layer and flow gate checks passed. The clock tree check failed on release 1.2's 45 ps clock pin target alone.
-The floorplan and scan check missed its two utilization items, which it now lists as misses at these figures. No capture cycle or pattern generation has been run.
-``make handoff`` built the views of this layout on the build of signoff-16, and every read-back check passed.
+The project's own checks ran on the build of signoff-19 (``make -k checks``). The long-life SDC, four-state (RTL
+and netlist), SLVT share (11.6%), scan shift, clock layer and flow gate checks passed. The clock tree check failed
+on release 1.2's 45 ps clock pin target alone. The floorplan and scan check listed its two utilization items as
+misses at these figures and met the other 112. No capture cycle or pattern generation has been run. ``make
+handoff`` built the views of this layout on the build of signoff-19, and every read-back check passed.

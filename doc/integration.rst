@@ -8,14 +8,14 @@ it from the west, the PCIe write engine takes host writes and completions on the
 reach it on the north. What is seen at the ports and registers is specified in the interface document. This page
 gives what the top owner needs to place, connect, time and power the block.
 
-The figures below come from run signoff-16, a whole sign-off run of the repaired RTL (a clean clone of commit
-d6896eb, built from an empty build folder), unless they are marked as release 1.1's. The hand-off note gives them
-in full, with the report lines behind them. The repaired block is not signed off. Run signoff-18 judged the same
-layout at commit 69692f3 and ended in SIGNOFF OPEN with the same figures: the shift SDC gives ``rst_n`` a budget
-that the specification's limits file lacks, and cell area and clock power miss release 1.2's goals (hand-off note,
-section Status). Release 1.1 (run signoff-10, tag ``v1.1``) stays the last signed-off release, but its RTL carries the
-four faults of run record repair-1, so the top should integrate the repaired layout's views, not release 1.1's.
-``make handoff`` built them on the build of signoff-16 and read each one back.
+The figures below come from run signoff-19, a whole sign-off run of commit 36f4acb that built the layout in a
+clean clone with an empty build folder, unless they are marked as release 1.1's. The hand-off note gives them in
+full, with the report lines behind them. The block at HEAD is not signed off: signoff-19 ended in SIGNOFF OPEN
+because its cell area and clock power miss release 1.2's goals (hand-off note, section Status), while every limit
+of the specification that the sign-off measures is met. Release 1.1 (run signoff-10, tag ``v1.1``) stays the last
+signed-off release, but its RTL carries the four faults of run record repair-1, so the top should integrate the
+views of the layout at HEAD, not release 1.1's. ``make handoff`` built them on the build of signoff-19 and read
+each one back.
 
 Views
 -----
@@ -49,7 +49,7 @@ few paths may read tighter than in the block's own timing.
 
 The views pick their reference registers in the layout session, as the registers nearest the mean arrival at the
 slow corner, which need not be the registers that sign-off picks (section Clocks). On release 1.1's layout the two
-choices read within 0.4 ps of each other. On the layout of signoff-16 the views name
+choices read within 0.4 ps of each other. On the layout of signoff-19 the views name
 ``g_engine[2].u_engine.u_partial_fifo.g_entry[8].entry_data[3]`` for ``core_clk`` and
 ``u_reg_port.u_open_fifo.g_entry[2].entry[39]`` for ``reg_clk``; how far they lie from sign-off's picks was not
 measured.
@@ -82,7 +82,7 @@ North  M5, M7      ``clk``, ``rst_n``, ``reg_*``, ``scan_*``              153   
 
 ``clk`` sits at the north centre (x = 126.99 um) and ``reg_clk`` 8 um east of it, both on M7, 0.032 um wide
 and 0.512 um deep. The other north pins lie within 30 um of the centre. The pin placer orders the west and east
-pins by the placement, so their spans above are those of signoff-16's DEF and move a little with each layout.
+pins by the placement, so their spans above are those of signoff-19's DEF and move a little with each layout.
 
 Power
 -----
@@ -103,7 +103,7 @@ points every 2 um along the M9 straps under each pad (``signoff/rre.power.toml``
 on the block with VSS offset by half a pitch, is our assumption. The top's real bump map must replace it, and the
 IR drop must then be run again.
 
-With this pattern signoff-16 measured a static IR drop of 1.2039% (8.43 mV) on VDD and 1.2581% (8.81 mV) on VSS,
+With this pattern signoff-19 measured a static IR drop of 1.2039% (8.43 mV) on VDD and 1.2581% (8.81 mV) on VSS,
 at 71.47 mW of power in the workload (func mode, TT), against the specification's estimate of about 91 mW. Both
 worst points are row ends at leaf clock buffers, on VSS beside delay-line macro 1 and on VDD at the block's east
 edge (hand-off note, section IR drop and power). A top with a grid of its own must leave the block at least these
@@ -128,7 +128,7 @@ reg_clk    ``reg_clk``  5 ns, 10 ns in    0.172683 ns             0.102130 ns   
 =========  ===========  ================  ======================  =====================  ============
 
 The reference arrival is the clock arrival at the register nearest the mean arrival of the clock's registers,
-as signoff-16 found it on its own parasitics. The hand-off note names those registers. Sign-off puts the register
+as signoff-19 found it on its own parasitics. The hand-off note names those registers. Sign-off puts the register
 clock pins of ``core_clk`` at 332.6 to 387.9 ps at SS aged and 196.6 to 245.4 ps at FF, and those of ``reg_clk``
 at 171.1 to 174.5 ps and 99.5 to 103.6 ps. The macros are clocked ahead of the registers on purpose, because
 their inputs need more hold than a flop gives. The tree stage put every macro clock pin of this layout 27.1 to
@@ -148,7 +148,7 @@ Port budgets
 Every data port is registered at the pins, and every output comes straight from a flop. The budgets are the
 specification's and count from the clock arrival at the reference register of each clock (section Clocks).
 Because of that reference, the clock of the parser and of the write engine must reach their interface registers
-in step with it, 0.350907 ns after the edge at ``clk`` at SS aged and 0.212452 ns at FF in signoff-16. A parser
+in step with it, 0.350907 ns after the edge at ``clk`` at SS aged and 0.212452 ns at FF in signoff-19. A parser
 clocked earlier costs hold at the block's inputs, and a write engine clocked earlier loses the difference from
 its 360 ps.
 
@@ -156,7 +156,7 @@ The registers of the data ports on ``core_clk`` are not clock gated and sit on p
 16 to a leaf buffer, grouped by place. These leaf buffers are put on the clock net before the tree is built, so
 the tree builder balances each leaf, with the delay behind its buffer, against the rest of the tree within its
 skew limit. The scan ports carry budgets too, so every chain begins and ends on an ungated flop, which takes a
-port leaf like the others. In the layout of signoff-16 the tree stage put 1,369 registers on 96 port leaves, and
+port leaf like the others. In the layout of signoff-19 the tree stage put 1,369 registers on 96 port leaves, and
 sign-off counts 1,369 port registers on ``core_clk``, so every one of them hangs on a port leaf. A gated register
 on a port path would follow its gate instead, and this layout has none.
 
@@ -171,7 +171,7 @@ Ports                                    Budget   Meaning
 
 Hold is met inside the block with a minimum input delay of 0, and no output changes before the reference edge.
 Sign-off requires every register on a port path to be clocked within 5% of the period of the mean arrival, 35.7 ps
-at 714 ps and 250 ps on ``reg_clk``. signoff-16 meets it in every mode and corner. The worst port register of
+at 714 ps and 250 ps on ``reg_clk``. signoff-19 meets it in every mode and corner. The worst port register of
 ``core_clk`` is ``u_completion_queue.output_fields[45]`` at SS aged, clocked 0.018192 ns before the mean of
 0.3509 ns, and ``u_write_former.hw_byte_en[41]`` at FF, 0.015116 ns before the mean of 0.2125 ns. None of the
 1,369 is over. On ``reg_clk`` the worst is 0.0017353 ns from the mean at SS aged and 0.0026541 ns at FF.
@@ -200,7 +200,7 @@ Scan
 ----
 
 The block has 32 scan chains, stitched by location in the layout and again in the order of the clock tree. In the
-layout of signoff-16 chains 0 to 30 share the 28,534 flops of ``core_clk``, 920 or 921 each, and chain 31 holds
+layout of signoff-19 chains 0 to 30 share the 28,534 flops of ``core_clk``, 920 or 921 each, and chain 31 holds
 the 613 flops of ``reg_clk``. No chain crosses a clock domain, and every chain begins and ends on an ungated flop.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The RTL ties ``scan_out`` low, so a top-level simulation on the RTL sees zeros there, while the
 netlist drives it from the chains.
@@ -217,17 +217,15 @@ Every scan flop has only an inverted output, so each stage of a chain inverts, a
 its input inverted when N is odd (the chains of 921 and 613 flops). Buffers and inverter pairs added by repair
 do not change this. The chain order follows the placement and changes with each layout, so pattern generation
 at the top must read it from the final netlist. The project's scan check, which shifts every chain with zero
-delays, passed on the build of signoff-16. No capture cycle or pattern generation has been run.
+delays, passed on the build of signoff-19. No capture cycle or pattern generation has been run.
 
 Known limits
 ------------
 
-signoff-18 ended in SIGNOFF OPEN, and release 1.1 stays the last signed-off release. These limits stand:
+signoff-19 ended in SIGNOFF OPEN, and release 1.1 stays the last signed-off release. These limits stand:
 
 - The final netlist was proved equal to the synthesized one and compared with the RTL, with ``scan_en`` at 0 only
   and without the ``scan_out`` outputs. Against the RTL, 5 of 91,125 compare points rest on random cycles.
-- The shift SDC times ``rst_n`` against the scan inputs' budget, which the specification's limits do not give
-  it, so sign-off's sdc check fails on that pin (listed in ``signoff/pending``).
 - Cell area (21,120 um2) and clock power (14.131 mW) miss release 1.2's goals of 19,500 um2 and 13.92 mW.
 - The project's own clock tree check misses release 1.2's 45 ps
   clock pin target at one pin (47.3 ps, limit 50 ps), and its floorplan check misses its two utilization items

@@ -450,7 +450,7 @@ this core at the first placement.
 
 The repaired RTL (run record repair-1) adds 3,689 registers inside the same outline. Its synthesized cells,
 14,930 um\ :sup:`2`, fill 65.5% of the core with the macros, and cells and taps fill 76.4% once placed (run
-signoff-16). That placement routed with no overflow and met timing at every corner. The floorplan check holds the
+signoff-19). That placement routed with no overflow and met timing at every corner. The floorplan check holds the
 start to 60.5 to 63.5% and the placement to 75%, and lists both items as misses at these figures, so a further
 rise fails it.
 
@@ -810,7 +810,8 @@ The macro count is three per engine plus nine.
 The first synthesis (run record synth-1) gave 80,049 cells at four engines, with 9.9% of them SLVT. One engine
 alone is about 13,150 cells, so three engines would give about 66,900 and five about 93,200. ``NUM_ENGINES``
 therefore stays at 4, with 21 macros. The open slots and the deeper queues of run record repair-1 add 3,689
-registers, and synthesis now gives 86,799 cells at four engines and 71,089 at three, so four is still nearest.
+registers. Synthesis of that RTL gave 86,799 cells at four engines and 71,089 at three (run record repair-1), and
+synthesis at HEAD gives 86,659 at four (run signoff-19), so four is still nearest.
 
 Verification plan
 -----------------

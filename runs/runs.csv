@@ -93,3 +93,4 @@ rtl-2,4b13ac4,sign-off,,,,,,,,signoff run --only rtl with sign-off 1.6d on the l
 signoff-17,7e9a978,sign-off,22.5,0,11.3,,0,135469,21120,whole run with --record on a clone whose flow was built from an empty folder at 4b13ac4 (same stage inputs; final DEF equal to signoff-16's): SIGNOFF OPEN with 25 passed; open rtl sdc goals on the listed rows only; runs/signoff.csv unchanged; own checks pass but clock_tree (47.3 ps against the 45 ps release 1.2 target); check_floorplan 2 listed misses; recovery report 53791 added cells 4233 um2
 rtl-3,c96efdc,sign-off,,,,,,,,probe: a scratch copy with an unused whole-array copy of each open-slot field array; synthesis equal byte for byte to signoff-17's; signoff run --only rtl on signoff-17's layout: 7 of 7 items passed in 377 s (5 of 91125 points by random cycles); led to the picked-field functions of 927f7c1
 signoff-18,69692f3,sign-off,22.5,0,11.3,,0,135469,21120,whole run with --record in signoff-17's clone (only synthesis ran again and wrote the same netlist; final DEF equal to signoff-16's): SIGNOFF OPEN with 26 passed; rtl passes 7 of 7; open sdc and goals on the listed rows only; mutants 93.3% with survivors 1 and 26 and three draws proved equivalent; runs/signoff.csv unchanged
+signoff-19,36f4acb,sign-off,22.5,0,11.3,,0,135469,21120,whole run with --record from an empty build folder in a clean clone after the limits file gave rst_n a shift budget (final DEF equal to signoff-16's): SIGNOFF OPEN with 27 passed; sdc 33 of 33; open goals only (cell area and clock power on their listed rows); runs/signoff.csv unchanged; own checks pass but clock_tree (47.3 ps against the 45 ps release 1.2 target); check_floorplan 2 listed misses; handoff read-backs pass
